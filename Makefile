@@ -1,0 +1,182 @@
+# ---------------------------------------------------------------------------
+# Makefile : implementation flow of the tile and the engine
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Settings
+# ---------------------------------------------------------------------------
+
+NUM_THREADS ?= 8
+FLOW_HOME   ?= /opt/orfs/flow
+BUILD       := build
+
+export NUM_THREADS
+export FLOW_HOME
+export TMPDIR := /tmp
+
+YOSYS    := yosys -q
+OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
+GUI      := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+# ---------------------------------------------------------------------------
+# Inputs of each level
+# ---------------------------------------------------------------------------
+
+LIB_RTL := rtl/gemm_params.vh $(sort $(wildcard rtl/lib/*.v))
+
+gemm_tile_RTL   := $(sort $(wildcard rtl/tile/*.v)) $(LIB_RTL)
+gemm_engine_RTL := rtl/gemm_engine.v $(sort $(wildcard rtl/top/*.v)) $(LIB_RTL) rtl/tile/gemm_tile.v
+
+gemm_tile_VIEWS   :=
+gemm_engine_VIEWS := $(BUILD)/gemm_tile/views/gemm_tile.lef \
+                     $(BUILD)/gemm_tile/views/gemm_tile_SS.lib
+
+setup_files = flow/setup.tcl flow/$(1).cfg.tcl $(wildcard constraints/$(1).*.sdc)
+
+# ---------------------------------------------------------------------------
+# Stages of one level
+# ---------------------------------------------------------------------------
+
+# A stage's stamp holds the hash of its inputs, and the stage reruns only
+# when that hash changes.
+define stage_rules
+
+$(BUILD)/$(1)/synth.inputs: FORCE
+	@scripts/stamp.sh $$@ flow/synth.tcl flow/$(1).cfg.tcl $$($(1)_RTL)
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
+	@echo "== $(1) synth"
+	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(YOSYS) -l $(BUILD)/$(1)/synth.log -c flow/synth.tcl
+	@cat $(BUILD)/$(1)/synth_stat.txt
+
+$(BUILD)/$(1)/floorplan.inputs: $(BUILD)/$(1)/synth.v $($(1)_VIEWS) FORCE
+	@scripts/stamp.sh $$@ $$< $($(1)_VIEWS) $(call setup_files,$(1)) flow/floorplan.tcl flow/$(1).floorplan.tcl \
+	    flow/tracks.tcl flow/scan_swap.tcl
+
+$(BUILD)/$(1)/pdn.inputs: $(BUILD)/$(1)/floorplan.odb FORCE
+	@scripts/stamp.sh $$@ $$< $(call setup_files,$(1)) flow/pdn.tcl
+
+$(BUILD)/$(1)/global_place.inputs: $(BUILD)/$(1)/pdn.odb FORCE
+	@scripts/stamp.sh $$@ $$< $(call setup_files,$(1)) flow/global_place.tcl flow/scan_stitch.tcl
+
+$(BUILD)/$(1)/place.inputs: $(BUILD)/$(1)/global_place.odb FORCE
+	@scripts/stamp.sh $$@ $$< $(call setup_files,$(1)) flow/detail_place.tcl flow/report.tcl
+
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.inputs
+	$$(call run_openroad,$(1),floorplan)
+
+$(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.inputs
+	$$(call run_openroad,$(1),pdn)
+
+$(BUILD)/$(1)/global_place.odb: $(BUILD)/$(1)/global_place.inputs
+	$$(call run_openroad,$(1),global_place)
+
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.inputs
+	$$(call run_openroad,$(1),detail_place)
+
+$(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb flow/image.tcl
+	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(GUI) -log $(BUILD)/$(1)/image.log flow/image.tcl > /dev/null
+
+endef
+
+# Runs one OpenROAD stage script, keeping its log beside its database and
+# showing the end of the log when it fails.
+define run_openroad
+@echo "== $(1) $(2)"
+@DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(OPENROAD) -log $(BUILD)/$(1)/$(2).log flow/$(2).tcl > /dev/null \
+    || { tail -n 30 $(BUILD)/$(1)/$(2).log; exit 1; }
+@grep -h "^\(global_place\|place\) *wns" $(BUILD)/$(1)/$(2).log || true
+endef
+
+$(eval $(call stage_rules,gemm_tile))
+$(eval $(call stage_rules,gemm_engine))
+
+# ---------------------------------------------------------------------------
+# Stage targets
+# ---------------------------------------------------------------------------
+
+.PHONY: tile-synth tile-floorplan tile-pdn tile-global_place tile-place tile-views
+.PHONY: engine-synth engine-floorplan engine-pdn engine-global_place engine-place
+
+tile-synth:          $(BUILD)/gemm_tile/synth.v
+tile-floorplan:      $(BUILD)/gemm_tile/floorplan.odb
+tile-pdn:            $(BUILD)/gemm_tile/pdn.odb
+tile-global_place:   $(BUILD)/gemm_tile/global_place.odb
+tile-place:          $(BUILD)/gemm_tile/place.odb $(BUILD)/gemm_tile/place.png
+tile-views:          $(BUILD)/gemm_tile/views/gemm_tile.lef
+
+engine-synth:        $(BUILD)/gemm_engine/synth.v
+engine-floorplan:    $(BUILD)/gemm_engine/floorplan.odb
+engine-pdn:          $(BUILD)/gemm_engine/pdn.odb
+engine-global_place: $(BUILD)/gemm_engine/global_place.odb
+engine-place:        $(BUILD)/gemm_engine/place.odb $(BUILD)/gemm_engine/place.png
+
+# ---------------------------------------------------------------------------
+# Tile views for the engine
+# ---------------------------------------------------------------------------
+
+# One OpenROAD session a corner, because a session with several corners
+# gives every view the slow corner's clock-to-output delay.
+TILE_VIEW_CORNERS := SS TT FF
+
+$(BUILD)/gemm_tile/views.inputs: $(BUILD)/gemm_tile/place.odb FORCE
+	@scripts/stamp.sh $@ $< flow/setup.tcl flow/gemm_tile.cfg.tcl flow/abstract.tcl \
+	    constraints/gemm_tile.func.sdc constraints/gemm_tile.interface.sdc
+
+$(BUILD)/gemm_tile/views/gemm_tile.lef: $(BUILD)/gemm_tile/views.inputs
+	@mkdir -p $(@D)
+	@for corner in $(TILE_VIEW_CORNERS); do \
+	    echo "== gemm_tile views $$corner"; \
+	    CORNER=$$corner DESIGN=gemm_tile BUILD_DIR=$(BUILD)/gemm_tile \
+	        $(OPENROAD) -log $(BUILD)/gemm_tile/views_$$corner.log flow/abstract.tcl > /dev/null \
+	        || { tail -n 30 $(BUILD)/gemm_tile/views_$$corner.log; exit 1; }; \
+	done
+
+$(BUILD)/gemm_tile/views/gemm_tile_SS.lib: $(BUILD)/gemm_tile/views/gemm_tile.lef
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+# The tile through global placement, failing on an unconstrained endpoint,
+# a constraint that matches nothing, an illegal macro or an open supply.
+.PHONY: ci-flow check-floorplan check-floorplan-bad
+
+ci-flow: $(BUILD)/gemm_tile/global_place.odb
+	@for mode in func shift; do \
+	    echo "== gemm_tile ci checks, $$mode"; \
+	    MODE=$$mode DESIGN=gemm_tile BUILD_DIR=$(BUILD)/gemm_tile STAGE=global_place \
+	        $(OPENROAD) -log $(BUILD)/gemm_tile/ci_$$mode.log flow/ci_checks.tcl > /dev/null \
+	        || { tail -n 30 $(BUILD)/gemm_tile/ci_$$mode.log; exit 1; }; \
+	done
+	@echo "ci-flow: passed"
+
+check-floorplan: $(BUILD)/gemm_tile/place.odb
+	DESIGN=gemm_tile BUILD_DIR=$(BUILD)/gemm_tile $(OPENROAD) \
+	    -log $(BUILD)/gemm_tile/check_floorplan.log scripts/check_floorplan.tcl > /dev/null \
+	    || { grep "^FAIL\|ERROR" $(BUILD)/gemm_tile/check_floorplan.log; exit 1; }
+	@grep "^\(PASS\|FAIL\)" $(BUILD)/gemm_tile/check_floorplan.log
+
+# The bad case moves one tile pin off its twin's track and one cell far from
+# any tap. The check must fail on it, and this target fails if it does not.
+check-floorplan-bad: $(BUILD)/gemm_tile/place.odb
+	@DESIGN=gemm_tile BUILD_DIR=$(BUILD)/gemm_tile CHECK_CASE=tests/cases/check_floorplan_bad.tcl \
+	    $(OPENROAD) -log $(BUILD)/gemm_tile/check_floorplan_bad.log scripts/check_floorplan.tcl > /dev/null \
+	    && { echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; } || true
+	@grep "^FAIL" $(BUILD)/gemm_tile/check_floorplan_bad.log
+	@echo "check-floorplan-bad: failed as expected"
+
+# ---------------------------------------------------------------------------
+# Housekeeping
+# ---------------------------------------------------------------------------
+
+.PHONY: clean-tile clean-engine
+
+clean-tile:
+	rm -rf $(BUILD)/gemm_tile
+
+clean-engine:
+	rm -rf $(BUILD)/gemm_engine

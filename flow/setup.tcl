@@ -1,0 +1,70 @@
+# ---------------------------------------------------------------------------
+# setup.tcl : libraries, level settings and design loading
+# ---------------------------------------------------------------------------
+
+set design    $::env(DESIGN)
+set build     $::env(BUILD_DIR)
+set corner    [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set mode      [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set platform  $::env(FLOW_HOME)/platforms/asap7
+set lib_dir   $platform/lib/NLDM
+source flow/$design.cfg.tcl
+
+set_thread_count $::env(NUM_THREADS)
+
+# The kit's Liberty has timing groups on output pins, which OpenSTA skips.
+suppress_message STA 1212
+
+# ---------------------------------------------------------------------------
+# Libraries
+# ---------------------------------------------------------------------------
+
+set tech_lef  $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {L R SL} {string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef}]
+
+foreach vt {LVT RVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+}
+foreach lib $macro_libs {
+    read_liberty [string map [list _SS_ _${corner}_ _SS.lib _${corner}.lib] $lib]
+}
+
+set tap_cell  TAPCELL_ASAP7_75t_L
+set site      asap7sc7p5t
+
+# ---------------------------------------------------------------------------
+# Design loading
+# ---------------------------------------------------------------------------
+
+# Loads the synthesized netlist or a stage's database, then the mode's
+# constraints and the kit's wire parasitics.
+proc load_design {stage} {
+    global design build tech_lef cell_lefs macro_lefs mode platform
+    if {$stage eq "synth"} {
+        read_lef $tech_lef
+        foreach lef [concat $cell_lefs $macro_lefs] {
+            read_lef $lef
+        }
+        read_verilog $build/synth.v
+        link_design $design
+    } else {
+        read_db $build/$stage.odb
+    }
+    read_sdc constraints/$design.$mode.sdc
+    source $platform/setRC.tcl
+
+    # Thin cells, scan flops and clock gates stay out of repair.
+    set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}]
+}
+
+# Worst slack, total negative slack and instance count in one log line
+proc report_stage {stage} {
+    set block [ord::get_db_block]
+    set wns [sta::format_time [sta::worst_slack_cmd max] 1]
+    set tns [sta::format_time [sta::total_negative_slack_cmd max] 1]
+    puts [format "%-14s wns %8s ps  tns %10s ps  cells %7d" $stage $wns $tns [llength [$block getInsts]]]
+}
