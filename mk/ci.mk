@@ -1,0 +1,34 @@
+# ---------------------------------------------------------------------------
+# ci.mk : checks run on every landing
+# ---------------------------------------------------------------------------
+
+SIGNOFF_JOBS ?= 8
+CI_OUT       := $(BUILD)/signoff-ci
+
+.PHONY: ci ci-function ci-early check-model check-reset-x check-reset-x-bad
+
+ci: check-model ci-function check-reset-x check-reset-x-bad ci-flow check-floorplan check-floorplan-bad ci-early
+	@echo "ci: 1 passed, 0 failed"
+
+# Sign-off function checks of both levels
+ci-function:
+	signoff lock
+	signoff run signoff/gemm_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/gemm_tile
+	signoff run signoff/gemm_engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/gemm_engine
+
+# Constraints and taps before routing
+ci-early: $(BUILD)/gemm_tile/place.odb $(BUILD)/gemm_engine/synth.v
+	signoff run signoff/gemm_tile.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/gemm_tile/place.odb --out $(CI_OUT)/gemm_tile.early
+	signoff run signoff/gemm_engine.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/gemm_engine/synth.v --out $(CI_OUT)/gemm_engine.early
+
+# Reference model on hand-worked requantization cases
+check-model:
+	python3 model/gemm_model.py --selftest
+
+# Four-state reset simulation, and the same on a design whose ready flop
+# has lost its reset, which must fail
+check-reset-x:
+	scripts/reset_x.sh
+
+check-reset-x-bad:
+	scripts/reset_x.sh tests/cases/reset_x_bad.patch
