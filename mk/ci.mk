@@ -2,7 +2,7 @@
 # ci.mk : checks run on every landing
 # ---------------------------------------------------------------------------
 
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 6
 CI_OUT       := $(BUILD)/signoff-ci
 
 .PHONY: ci ci-function ci-early check-model check-reset-x check-reset-x-bad
@@ -10,11 +10,17 @@ CI_OUT       := $(BUILD)/signoff-ci
 ci: check-model ci-function check-reset-x check-reset-x-bad ci-flow check-floorplan check-floorplan-bad ci-early
 	@echo "ci: 1 passed, 0 failed"
 
-# Sign-off function checks of both levels
+# Sign-off function checks of both levels, side by side
+CI_FUNCTION := lock,design,bench,coverage,mutants
+
 ci-function:
+	@mkdir -p $(BUILD)
 	signoff lock
-	signoff run signoff/gemm_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/gemm_tile
-	signoff run signoff/gemm_engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/gemm_engine
+	signoff run signoff/gemm_tile.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION) --out $(CI_OUT)/gemm_tile > $(CI_OUT).tile.log 2>&1 & tile=$$!; \
+	signoff run signoff/gemm_engine.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION) --out $(CI_OUT)/gemm_engine > $(CI_OUT).engine.log 2>&1; engine=$$?; \
+	wait $$tile; tile=$$?; \
+	cat $(CI_OUT).tile.log $(CI_OUT).engine.log; \
+	test $$tile -eq 0 -a $$engine -eq 0
 
 # Constraints and taps before routing
 ci-early: $(BUILD)/gemm_tile/place.odb $(BUILD)/gemm_engine/synth.v
