@@ -16,15 +16,24 @@ module gemm_slot_table (
     output [4:0] read_slot
 );
 
-    reg [5*64-1:0] slots;
+    reg [4:0] slots [0:63];
 
-    always @(posedge clk) begin
-        if (reset)
-            slots <= {5*64{1'b0}};
-        else if (write_enable)
-            slots[5 * write_index +: 5] <= write_slot;
-    end
+    // Each entry decodes its own index, because Yosys wrote a variable
+    // part-select write with a negative offset that Verilator then simulated
+    // wrongly.
+    genvar entry;
 
-    assign read_slot = slots[5 * read_index +: 5];
+    generate
+        for (entry = 0; entry < 64; entry = entry + 1) begin : g_entry
+            always @(posedge clk) begin
+                if (reset)
+                    slots[entry] <= 5'd0;
+                else if (write_enable && write_index == entry)
+                    slots[entry] <= write_slot;
+            end
+        end
+    endgenerate
+
+    assign read_slot = slots[read_index];
 
 endmodule
