@@ -24,6 +24,66 @@ name = "shift"
 sdc  = ["constraints/gemm_engine.shift.sdc"]
 
 # ---------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ---------------------------------------------------------------------------
+
+# Scan data ports change at the shift rate and keep a budget of their own in
+# both modes.
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+# The shift mode keeps the functional budgets of the data interfaces.
+
+[[timing.port]]
+name      = "act_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+optional  = true
+
+[[timing.port]]
+name      = "wl_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.415]
+output_ns = [0.0, 0.415]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+optional  = true
+
+[[timing.port]]
+name      = "res_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.335]
+output_ns = [0.0, 0.335]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+optional  = true
+
+[[timing.port]]
+name      = "vb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+optional  = true
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+optional  = true
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 

@@ -30,17 +30,11 @@ sdc  = ["constraints/gemm_tile.shift.sdc"]
 # takes a tile output into a flip-flop through at most one gate.
 [[timing.port]]
 name      = "*"
-modes     = ["func"]
+modes     = ["func", "shift"]
 input_ns  = [0.0, 0.150]
 output_ns = [0.0, 0.150]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
-
-[[timing.port]]
-name    = "*"
-modes   = ["shift"]
-driver  = "BUFx2_ASAP7_75t_L"
-load_ff = 5.0
 
 # ---------------------------------------------------------------------------
 # Scan

@@ -1,0 +1,39 @@
+.. ---------------------------------------------------------------------------
+.. index.rst : table of implementation runs
+.. ---------------------------------------------------------------------------
+
+=======================================
+annan-gemm runs
+=======================================
+
+1 Run table
+===========
+
+Every run that reached a stage and was read is listed in the following table.
+Setup figures are at SS with 5% OCV and 25 ps uncertainty. Placement figures
+use estimated parasitics and ideal clocks, and later stages use propagated
+clocks. Hold is at FF after the clock tree and at SS with ideal clocks before
+it. A dash means that the stage does not give the figure.
+
+====== =========== ============ ========= ============ ======== ======== ===== =================
+Run    Level       Stage        WNS (ps)  TNS (ps)     Hold     Overflow DRC   Area
+====== =========== ============ ========= ============ ======== ======== ===== =================
+T01    gemm_tile   placement    -42.3     -45.9        -38.8    ..       ..    2,766 um2, 63.1%
+T02    gemm_tile   placement    -0.9      -0.9         -38.7    ..       ..    2,738 um2, 62.5%
+T03    gemm_tile   clock tree   -1.0      -2.1         9.3      ..       ..    3,013 um2, 69.2%
+T04    gemm_tile   routing      -8.9      -106.7       7.9      0        0     3,015 um2, 69.3%
+T05    gemm_tile   final        -17.7     -17.7        5.5      0        196   3,015 um2, 69.3%
+E01    gemm_engine global place -4,379    -9,044,126   ..       ..       ..    ..
+E02    gemm_engine global place -738.9    -144,875     ..       ..       ..    ..
+====== =========== ============ ========= ============ ======== ======== ===== =================
+
+Function runs are listed in the following table.
+
+====== ============ ==================================================== ===========================
+Run    Check        Result                                               Record
+====== ============ ==================================================== ===========================
+B01    bench        workload fails, rows per cycle 0.8357                bench-throughput.rst
+B02    bench        11 of 11 runs pass, rows per cycle 1.0               bench-throughput.rst
+M01    mutants      cannot run, runs fail on the netlist form of the RTL mutants-slot-table.rst
+M02    mutants      engine 27 of 30 and 20 of 20, tile passes            mutants-slot-table.rst
+====== ============ ==================================================== ===========================
