@@ -17,6 +17,7 @@ export TMPDIR := /tmp
 YOSYS    := yosys -q
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 GUI      := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui
+KLAYOUT  := klayout -b
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE
@@ -34,6 +35,17 @@ gemm_tile_VIEWS   :=
 gemm_engine_VIEWS := $(BUILD)/gemm_tile/views/gemm_tile.lef \
                      $(BUILD)/gemm_tile/views/gemm_tile_SS.lib
 
+# Macro layouts merged into each level's GDS, and the macros that may stay
+# empty there because the kit ships no layout for them
+gemm_tile_MACRO_LEFS     :=
+gemm_tile_MACRO_GDS      :=
+gemm_tile_EMPTY_CELLS    :=
+gemm_engine_MACRO_LEFS   := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
+                            $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+                            $(BUILD)/gemm_tile/views/gemm_tile.lef
+gemm_engine_MACRO_GDS    := $(BUILD)/gemm_tile/views/gemm_tile.gds
+gemm_engine_EMPTY_CELLS  := fake.*
+
 setup_files = flow/setup.tcl flow/$(1).cfg.tcl $(wildcard constraints/$(1).*.sdc)
 
 # ---------------------------------------------------------------------------
@@ -44,8 +56,8 @@ setup_files = flow/setup.tcl flow/$(1).cfg.tcl $(wildcard constraints/$(1).*.sdc
 # when that hash changes.
 define stage_rules
 
-$(BUILD)/$(1)/synth.inputs: FORCE
-	@scripts/stamp.sh $$@ flow/synth.tcl flow/$(1).cfg.tcl $$($(1)_RTL)
+$(BUILD)/$(1)/synth.inputs: $($(1)_VIEWS) FORCE
+	@scripts/stamp.sh $$@ flow/synth.tcl flow/$(1).cfg.tcl $$($(1)_RTL) $($(1)_VIEWS)
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
 	@echo "== $(1) synth"
@@ -80,6 +92,34 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.inputs
 $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb flow/image.tcl
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(GUI) -log $(BUILD)/$(1)/image.log flow/image.tcl > /dev/null
 
+$(BUILD)/$(1)/cts.inputs: $(BUILD)/$(1)/place.odb FORCE
+	@scripts/stamp.sh $$@ $$< $(call setup_files,$(1)) flow/cts.tcl flow/stage_report.tcl
+
+$(BUILD)/$(1)/route.inputs: $(BUILD)/$(1)/cts.odb FORCE
+	@scripts/stamp.sh $$@ $$< $(call setup_files,$(1)) flow/route.tcl flow/stage_report.tcl
+
+$(BUILD)/$(1)/finish.inputs: $(BUILD)/$(1)/route.odb FORCE
+	@scripts/stamp.sh $$@ $$< $(call setup_files,$(1)) flow/finish.tcl flow/stage_report.tcl
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.inputs
+	$$(call run_openroad,$(1),cts)
+
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.inputs
+	$$(call run_openroad,$(1),route)
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/finish.inputs
+	$$(call run_openroad,$(1),finish)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds.py $($(1)_MACRO_LEFS) $($(1)_MACRO_GDS)
+	@echo "== $(1) gds"
+	@$(KLAYOUT) -r flow/gds.py -rd design=$(1) -rd def_file=$(BUILD)/$(1)/final.def -rd gds_file=$$@ \
+	    -rd macro_lefs="$($(1)_MACRO_LEFS)" -rd macro_gds="$($(1)_MACRO_GDS)" -rd empty_cells="$($(1)_EMPTY_CELLS)" \
+	    > $(BUILD)/$(1)/gds.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/gds.log; exit 1; }
+	@tail -n 1 $(BUILD)/$(1)/gds.log
+
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.odb flow/image.tcl
+	STAGE=final DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(GUI) -log $(BUILD)/$(1)/final_image.log flow/image.tcl > /dev/null
+
 endef
 
 # Runs one OpenROAD stage script, keeping its log beside its database and
@@ -88,7 +128,7 @@ define run_openroad
 @echo "== $(1) $(2)"
 @DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(OPENROAD) -log $(BUILD)/$(1)/$(2).log flow/$(2).tcl > /dev/null \
     || { tail -n 30 $(BUILD)/$(1)/$(2).log; exit 1; }
-@grep -h "^\(global_place\|place\) *wns" $(BUILD)/$(1)/$(2).log || true
+@grep -h "^\(global_place\|place\|cts\|route\|final\) *wns" $(BUILD)/$(1)/$(2).log || true
 endef
 
 $(eval $(call stage_rules,gemm_tile))
@@ -99,20 +139,31 @@ $(eval $(call stage_rules,gemm_engine))
 # ---------------------------------------------------------------------------
 
 .PHONY: tile-synth tile-floorplan tile-pdn tile-global_place tile-place tile-views
+.PHONY: tile-cts tile-route tile-final tile-gds views
 .PHONY: engine-synth engine-floorplan engine-pdn engine-global_place engine-place
+.PHONY: engine-cts engine-route engine-final engine-gds
 
 tile-synth:          $(BUILD)/gemm_tile/synth.v
 tile-floorplan:      $(BUILD)/gemm_tile/floorplan.odb
 tile-pdn:            $(BUILD)/gemm_tile/pdn.odb
 tile-global_place:   $(BUILD)/gemm_tile/global_place.odb
 tile-place:          $(BUILD)/gemm_tile/place.odb $(BUILD)/gemm_tile/place.png
+tile-cts:            $(BUILD)/gemm_tile/cts.odb
+tile-route:          $(BUILD)/gemm_tile/route.odb
+tile-final:          $(BUILD)/gemm_tile/final.odb $(BUILD)/gemm_tile/final.png
+tile-gds:            $(BUILD)/gemm_tile/final.gds
 tile-views:          $(BUILD)/gemm_tile/views/gemm_tile.lef
+views:               tile-views
 
 engine-synth:        $(BUILD)/gemm_engine/synth.v
 engine-floorplan:    $(BUILD)/gemm_engine/floorplan.odb
 engine-pdn:          $(BUILD)/gemm_engine/pdn.odb
 engine-global_place: $(BUILD)/gemm_engine/global_place.odb
 engine-place:        $(BUILD)/gemm_engine/place.odb $(BUILD)/gemm_engine/place.png
+engine-cts:          $(BUILD)/gemm_engine/cts.odb
+engine-route:        $(BUILD)/gemm_engine/route.odb
+engine-final:        $(BUILD)/gemm_engine/final.odb $(BUILD)/gemm_engine/final.png
+engine-gds:          $(BUILD)/gemm_engine/final.gds
 
 # ---------------------------------------------------------------------------
 # Tile views for the engine
@@ -143,7 +194,7 @@ $(BUILD)/gemm_tile/views/gemm_tile_SS.lib: $(BUILD)/gemm_tile/views/gemm_tile.le
 
 # The tile through global placement, failing on an unconstrained endpoint,
 # a constraint that matches nothing, an illegal macro or an open supply.
-.PHONY: ci-flow check-floorplan check-floorplan-bad
+.PHONY: ci-flow check-floorplan check-floorplan-bad engine-check-floorplan
 
 ci-flow: $(BUILD)/gemm_tile/global_place.odb
 	@for mode in func shift; do \
@@ -159,6 +210,12 @@ check-floorplan: $(BUILD)/gemm_tile/place.odb
 	    -log $(BUILD)/gemm_tile/check_floorplan.log scripts/check_floorplan.tcl > /dev/null \
 	    || { grep "^FAIL\|ERROR" $(BUILD)/gemm_tile/check_floorplan.log; exit 1; }
 	@grep "^\(PASS\|FAIL\)" $(BUILD)/gemm_tile/check_floorplan.log
+
+engine-check-floorplan: $(BUILD)/gemm_engine/place.odb
+	DESIGN=gemm_engine BUILD_DIR=$(BUILD)/gemm_engine $(OPENROAD) \
+	    -log $(BUILD)/gemm_engine/check_floorplan.log scripts/check_floorplan.tcl > /dev/null \
+	    || { grep "^FAIL\|ERROR" $(BUILD)/gemm_engine/check_floorplan.log; exit 1; }
+	@grep "^\(PASS\|FAIL\)" $(BUILD)/gemm_engine/check_floorplan.log
 
 # The bad case moves one tile pin off its twin's track and one cell far from
 # any tap. The check must fail on it, and this target fails if it does not.

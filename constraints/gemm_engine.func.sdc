@@ -23,3 +23,43 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ---------------------------------------------------------------------------
 
 source constraints/gemm_engine.interface.sdc
+source constraints/gemm_engine.budgets.sdc
+
+# ---------------------------------------------------------------------------
+# Clock domain crossings
+# ---------------------------------------------------------------------------
+
+# clk and pclk are asynchronous. Every crossing enters a synchronizer or a
+# held register, so its delay is bounded by one core period and it has no
+# hold check.
+set_max_delay $clock_period -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
+set_max_delay $clock_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# ---------------------------------------------------------------------------
+# Test inputs
+# ---------------------------------------------------------------------------
+
+# Sign-off holds the scan enable and the test mode at their functional 0,
+# which also takes the reset synchronizers' bypass out of the timing. The
+# timing model of the tile passes no constant from its scan enable input
+# to its output, so every tile's scan enable is held at 0 as well.
+if {[info exists ::SIGNOFF_MODE]} {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    set_case_analysis 0 [get_pins u_tile_*/scan_en_in]
+} else {
+    # The flow leaves both free, so that the shift paths are timed and
+    # repaired as well. They switch only between shift and capture, at the
+    # 5 ns shift rate, and the scan enable crosses three tiles' feed-throughs
+    # before about 750 ps of setup inside the last tile of a row. Each is
+    # launched by clk, bounded by the shift period and has no hold check.
+    set_input_delay {*}$core 0 [get_ports {scan_en test_mode}]
+    set_max_delay $shift_period -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+    set_false_path -hold -from [get_ports {scan_en test_mode}]
+
+    # The reset pins reach the outputs combinationally only through the
+    # synchronizers' bypass, which test_mode opens in scan capture with the
+    # pins held still. Those port-to-port paths are not timed.
+    set_false_path -from [get_ports {rst_n presetn test_mode}] -to [all_outputs]
+}

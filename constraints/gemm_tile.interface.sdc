@@ -60,7 +60,10 @@ set_max_delay 150 -from [get_ports scan_en_in] -to [get_ports scan_en_out]
 
 # The scan enable is static in functional use. It is launched by clk only
 # so that its endpoints count as constrained, keeps a bound of one period
-# to the scan flops and clock gates, and has no hold check.
-set_input_delay {*}$outside 0 [get_ports scan_en_in]
+# to the scan flops and clock gates, and has no hold check. Its delay stays
+# on the clock's edge rather than on the mean arrival, because both bounds
+# run pin to pin and a reference pin would take the tree's latency out of
+# them.
+set_input_delay 0 -clock clk [get_ports scan_en_in]
 set_max_delay $clock_period -ignore_clock_latency -from [get_ports scan_en_in]
 set_false_path -hold -from [get_ports scan_en_in]

@@ -28,3 +28,15 @@ set_case_analysis 1 [get_ports scan_en_in]
 # ---------------------------------------------------------------------------
 
 source constraints/gemm_tile.interface.sdc
+
+# ---------------------------------------------------------------------------
+# Ports
+# ---------------------------------------------------------------------------
+
+# The specification gives the tile's ports no budget in shift, where they
+# run at the shift rate. Each keeps the delays of its functional budget and
+# is bounded by one shift period.
+set_max_delay $clock_period -from [get_ports {act_in[*] act_valid_in[*] act_bank_in[*] adp_in[*] scan_in[*]
+                                              psum_in[*] apsum_in[*] wt_data_in[*] wt_valid_in wt_bank_in wt_hops_in[*]}]
+set_max_delay $clock_period -to   [get_ports {act_out[*] act_valid_out[*] act_bank_out[*] adp_out[*] scan_out[*]
+                                              psum_out[*] apsum_out[*] wt_data_out[*] wt_valid_out wt_bank_out wt_hops_out[*]}]

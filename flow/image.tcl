@@ -1,10 +1,11 @@
 # ---------------------------------------------------------------------------
-# image.tcl : layout picture of the placed design
+# image.tcl : layout picture of a placed or routed stage
 # ---------------------------------------------------------------------------
 
 set design $::env(DESIGN)
 set build  [file normalize $::env(BUILD_DIR)]
-read_db $build/place.odb
+set stage  [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+read_db $build/$stage.odb
 
 # Placement density under the M6 straps, with the pins and macros
 gui::set_display_controls "Nets/*" visible false
@@ -19,6 +20,14 @@ gui::set_display_controls "Layers/M6" visible true
 gui::set_display_controls "Misc/Instances/names" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Heat Maps/Placement Density" visible true
+
+# The routed stages show their wires on all tile layers in place of the
+# density map.
+if {$stage ne "place"} {
+    gui::set_display_controls "Heat Maps/Placement Density" visible false
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Layers/*" visible true
+}
 gui::fit
 
 # The whole die at 600 pixels across. Without an area the offscreen
@@ -27,6 +36,6 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set area  [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($dbu)}}]
-save_image -area $area -width 600 $build/place.png
+save_image -area $area -width 600 $build/$stage.png
 
 exit

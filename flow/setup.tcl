@@ -22,15 +22,26 @@ suppress_message STA 1212
 set tech_lef  $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt {L R SL} {string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef}]
 
-foreach vt {LVT RVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+# A stage that sets corners before this file times all of them in one
+# session, each under the kit's name. Other stages time one corner.
+if {![info exists corners]} {
+    set corners [list $corner]
 }
-foreach lib $macro_libs {
-    read_liberty [string map [list _SS_ _${corner}_ _SS.lib _${corner}.lib] $lib]
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach lib_corner $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -corner $lib_corner] : {}}]
+    foreach vt {LVT RVT SLVT} {
+        read_liberty {*}$scope $lib_dir/asap7sc7p5t_SEQ_${vt}_${lib_corner}_nldm_220123.lib
+        read_liberty {*}$scope $lib_dir/asap7sc7p5t_INVBUF_${vt}_${lib_corner}_nldm_220122.lib.gz
+        read_liberty {*}$scope $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${lib_corner}_nldm_211120.lib.gz
+        read_liberty {*}$scope $lib_dir/asap7sc7p5t_AO_${vt}_${lib_corner}_nldm_211120.lib.gz
+        read_liberty {*}$scope $lib_dir/asap7sc7p5t_OA_${vt}_${lib_corner}_nldm_211120.lib.gz
+    }
+    foreach lib $macro_libs {
+        read_liberty {*}$scope [string map [list _SS_ _${lib_corner}_ _SS.lib _${lib_corner}.lib] $lib]
+    }
 }
 
 set tap_cell  TAPCELL_ASAP7_75t_L

@@ -23,9 +23,14 @@ ci-function:
 	test $$tile -eq 0 -a $$engine -eq 0
 
 # Constraints and taps before routing
-ci-early: $(BUILD)/gemm_tile/place.odb $(BUILD)/gemm_engine/synth.v
+ci-early: $(BUILD)/gemm_tile/place.odb $(BUILD)/gemm_engine_ci/synth.v
 	signoff run signoff/gemm_tile.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/gemm_tile/place.odb --out $(CI_OUT)/gemm_tile.early
-	signoff run signoff/gemm_engine.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/gemm_engine/synth.v --out $(CI_OUT)/gemm_engine.early
+	signoff run signoff/gemm_engine.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/gemm_engine_ci/synth.v --out $(CI_OUT)/gemm_engine.early
+
+# The engine netlist for the early check, with the tile as a black box
+$(BUILD)/gemm_engine_ci/synth.v: $(gemm_engine_RTL) flow/synth.tcl flow/gemm_engine.cfg.tcl
+	@mkdir -p $(@D)
+	TILE_STUB=1 DESIGN=gemm_engine BUILD_DIR=$(@D) $(YOSYS) -l $(@D)/synth.log -c flow/synth.tcl
 
 # Reference model on hand-worked requantization cases
 check-model:

@@ -36,4 +36,5 @@ B01    bench        workload fails, rows per cycle 0.8357                bench-t
 B02    bench        11 of 11 runs pass, rows per cycle 1.0               bench-throughput.rst
 M01    mutants      cannot run, runs fail on the netlist form of the RTL mutants-slot-table.rst
 M02    mutants      engine 27 of 30 and 20 of 20, tile passes            mutants-slot-table.rst
+S01    gemm_tile    full sign-off on T05, fails slack, electrical, record tile-signoff.rst
 ====== ============ ==================================================== ===========================

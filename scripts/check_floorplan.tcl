@@ -42,14 +42,21 @@ proc um {value} {
 # Utilization
 # ---------------------------------------------------------------------------
 
+# Hardened tiles count neither as cells nor as core, so that a top is
+# judged by its own logic and SRAMs.
 set area 0
+set tile_area 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] ni {CORE_SPACER}} {
-        set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+    set size [expr {[$master getWidth] * double([$master getHeight])}]
+    if {[$master getName] eq "gemm_tile"} {
+        set tile_area [expr {$tile_area + $size}]
+    } elseif {[$master getType] ni {CORE_SPACER}} {
+        set area [expr {$area + $size}]
     }
 }
-set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
+set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]) - $tile_area)}]
+puts [format "     utilization %.1f %%" $utilization]
 set problems {}
 if {abs($utilization - 100.0 * $target_utilization) > $utilization_tolerance} {
     lappend problems [format "utilization %.1f %% against %.0f %% +- %.0f" \
@@ -222,7 +229,41 @@ verdict pin_tracks $problems
 # Macro orientation
 # ---------------------------------------------------------------------------
 
-# A macro's pins face the logic, never the die's nearest edge.
+# A macro's pins face the logic, never the die's nearest edge, a tile or
+# another macro.
+set blocks [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set inst
+}]
+
+# Distance from a macro's face to the nearest block in front of it
+proc block_room {inst face} {
+    global blocks
+    set box [$inst getBBox]
+    set room 1e12
+    foreach other $blocks {
+        set near [$other getBBox]
+        if {$other eq $inst} {
+            continue
+        }
+        if {$face in {west east}} {
+            if {[$near yMin] >= [$box yMax] || [$box yMin] >= [$near yMax]} {
+                continue
+            }
+            set gap [expr {$face eq "west" ? [$box xMin] - [$near xMax] : [$near xMin] - [$box xMax]}]
+        } else {
+            if {[$near xMin] >= [$box xMax] || [$box xMin] >= [$near xMax]} {
+                continue
+            }
+            set gap [expr {$face eq "south" ? [$box yMin] - [$near yMax] : [$near yMin] - [$box yMax]}]
+        }
+        if {$gap >= 0} {
+            set room [expr {min($room, $gap)}]
+        }
+    }
+    return $room
+}
+
 set problems {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -252,6 +293,8 @@ foreach inst [$block getInsts] {
     lassign [lindex $faces 0] face depth room
     if {$room < [expr {2 * $dbu}]} {
         lappend problems "[$inst getName] faces its pins $face into the core's edge"
+    } elseif {[block_room $inst $face] < [expr {2 * $dbu}]} {
+        lappend problems "[$inst getName] faces its pins $face into another block"
     }
 }
 verdict macro_orientation $problems
@@ -291,6 +334,158 @@ foreach tile $tiles {
 verdict channels $problems
 
 # ---------------------------------------------------------------------------
+# Spine
+# ---------------------------------------------------------------------------
+
+# Tiles abut in rows and columns, except across the spine between the two
+# halves of the array, which holds only repeaters and the clock trunk.
+if {[info exists spine_width]} {
+    set column_xs [lsort -integer -unique [lmap tile $tiles {lindex $tile 1}]]
+    set row_ys [lsort -integer -unique [lmap tile $tiles {lindex $tile 2}]]
+    set west_half [lindex $column_xs [expr {[llength $column_xs] / 2 - 1}]]
+    set problems {}
+    foreach tile $tiles {
+        lassign $tile name x0 y0 x1 y1
+        set east_column [lindex $column_xs [expr {[lsearch $column_xs $x0] + 1}]]
+        set south_row [lindex $row_ys [expr {[lsearch $row_ys $y0] - 1}]]
+        foreach other $tiles {
+            lassign $other other_name u0 v0 u1 v1
+            set expected [expr {$x0 == $west_half ? round($spine_width * $dbu) : 0}]
+            if {$v0 == $y0 && $u0 == $east_column && $u0 - $x1 != $expected} {
+                lappend problems "gap east of $name is [um [expr {$u0 - $x1}]] um, not [um $expected] um"
+            }
+            if {$u0 == $x0 && $v0 == $south_row && $y0 != $v1} {
+                lappend problems "gap south of $name is [um [expr {$y0 - $v1}]] um"
+            }
+        }
+    }
+
+    set spine_x0 [expr {$west_half + round([lindex $tiles 0 3] - [lindex $tiles 0 1])}]
+    set spine_x1 [lindex $column_xs [expr {[llength $column_xs] / 2}]]
+    set rows_y0 [tcl::mathfunc::min {*}[lmap tile $tiles {lindex $tile 2}]]
+    set rows_y1 [tcl::mathfunc::max {*}[lmap tile $tiles {lindex $tile 4}]]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set master [[$inst getMaster] getName]
+        if {[$box xMax] > $spine_x0 && [$box xMin] < $spine_x1 && [$box yMax] > $rows_y0 && [$box yMin] < $rows_y1 &&
+            ![regexp {^(BUF|HB|INV|TAPCELL)} $master]} {
+            lappend problems "[$inst getName] ($master) sits in the spine"
+        }
+    }
+    verdict spine $problems
+
+    # Connections are followed through repeaters. One crosses the spine when
+    # its ends lie west and east of it within the tile rows and the two tile
+    # columns beside it, or in the north and south bands with a repeater in
+    # the spine between them. Others that join the two halves run around the
+    # array through the bands.
+    proc pin_xy {term} {
+        if {[string match *dbBTerm* $term]} {
+            set box [$term getBBox]
+            return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        lassign [$term getAvgXY] found x y
+        return [list $x $y]
+    }
+
+    proc is_repeater {inst} {
+        return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+    }
+
+    proc follow {net in_spine} {
+        global spine_x0 spine_x1 rows_y0 rows_y1
+        set ends {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_repeater $inst]} {
+                lassign [pin_xy $iterm] x y
+                set inside [expr {$in_spine || ($x > $spine_x0 && $x < $spine_x1 && $y > $rows_y0 && $y < $rows_y1)}]
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend ends {*}[follow [$output getNet] $inside]
+                    }
+                }
+            } else {
+                lappend ends [concat [pin_xy $iterm] $in_spine]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend ends [concat [pin_xy $bterm] $in_spine]
+            }
+        }
+        return $ends
+    }
+
+    set middle [expr {($spine_x0 + $spine_x1) / 2}]
+    set reach  [expr {[lindex $tiles 0 3] - [lindex $tiles 0 1] + ($spine_x1 - $spine_x0) / 2}]
+    set across 0
+    set along 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            if {[is_repeater [$driver getInst]]} {
+                continue
+            }
+            set start [pin_xy $driver]
+        } else {
+            set inputs [lmap bterm [$net getBTerms] {
+                if {[$bterm getIoType] ne "INPUT"} continue
+                set bterm
+            }]
+            if {![llength $inputs] || [[lindex $inputs 0] getName] in {clk pclk}} {
+                continue
+            }
+            set start [pin_xy [lindex $inputs 0]]
+        }
+        lassign $start x y
+        set crossed 0
+        set bused 0
+        foreach end [follow $net 0] {
+            lassign $end u v in_spine
+            if {$y > $rows_y0 && $y < $rows_y1 && $v > $rows_y0 && $v < $rows_y1 && ($x - $middle) * ($u - $middle) < 0 &&
+                abs($x - $middle) < $reach && abs($u - $middle) < $reach} {
+                set crossed 1
+            }
+            if {$in_spine && (($y >= $rows_y1 && $v <= $rows_y0) || ($y <= $rows_y0 && $v >= $rows_y1))} {
+                set bused 1
+            }
+        }
+        incr across $crossed
+        incr along $bused
+    }
+
+    set west_pins 0
+    foreach mterm [[[ord::get_db] findMaster gemm_tile] getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND} && [[$mterm getBBox] xMin] == 0} {
+            incr west_pins
+        }
+    }
+    set bus_width 0
+    foreach {input output} $pin_twins {
+        foreach bterm $signals {
+            if {[string match $input [$bterm getName]] && [side [pin_box $bterm]] eq "north"} {
+                incr bus_width
+            }
+        }
+    }
+    set tile_rows [llength [lsort -unique [lmap tile $tiles {lindex $tile 2}]]]
+    set expected [expr {$tile_rows * $west_pins + $bus_width}]
+    puts [format "     %d connections across the spine between tiles, %d along it between the bands" $across $along]
+    set problems {}
+    if {$across + $along != $expected} {
+        lappend problems "[expr {$across + $along}] connections cross the spine, not $tile_rows x $west_pins tile signals and $bus_width bus wires"
+    }
+    verdict spine_crossings $problems
+}
+
+# ---------------------------------------------------------------------------
 # Routing layers
 # ---------------------------------------------------------------------------
 
@@ -303,10 +498,34 @@ set problems {}
 if {[[$tech findLayer $top_routing_layer] getRoutingLevel] > $top} {
     lappend problems "the flow routes up to $top_routing_layer, above $limit_layer"
 }
-foreach bterm [$block getBTerms] {
+foreach bterm $signals {
     lassign [pin_box $bterm] layer
     if {$layer ne "" && [[$tech findLayer $layer] getRoutingLevel] > $top} {
         lappend problems "[$bterm getName] is on $layer, above $limit_layer"
+    }
+}
+
+# Supply pins reach the top supply layer, and no supply pin or strap lies
+# above it.
+regexp {\[routing\][^\[]*top_supply_layer\s*=\s*"(\w+)"} $limits -> supply_layer
+set supply_top [[$tech findLayer $supply_layer] getRoutingLevel]
+foreach net {VDD VSS} {
+    set levels {}
+    foreach pin [[$block findBTerm $net] getBPins] {
+        foreach box [$pin getBoxes] {
+            lappend levels [[$box getTechLayer] getRoutingLevel]
+        }
+    }
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia]} {
+                lappend levels [[$box getTechLayer] getRoutingLevel]
+            }
+        }
+    }
+    set highest [tcl::mathfunc::max {*}$levels]
+    if {$highest != $supply_top} {
+        lappend problems "$net reaches [[$tech findRoutingLayer $highest] getName], not $supply_layer"
     }
 }
 verdict routing_layers $problems
@@ -336,10 +555,12 @@ proc scan_load {net} {
 
 set problems {}
 set visited [dict create]
+set lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [[$block findBTerm [format $scan_head $chain]] getNet]
     set tail [subst $scan_tail]
     set length 0
+    set last ""
     while {1} {
         set si [scan_load $net]
         if {$si eq ""} {
@@ -352,6 +573,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
         dict set visited [$inst getName] $chain
         incr length
+        set last $inst
         set net [[$inst findITerm QN] getNet]
     }
     set reached 0
@@ -370,7 +592,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {!$reached} {
         lappend problems "chain $chain stops after $length flops short of its tail"
     }
+    foreach pattern $sync_first_stage {
+        if {$last ne "" && [string match $pattern [string map {\\ ""} [$last getName]]]} {
+            lappend problems "chain $chain ends on the synchronizer stage [$last getName]"
+        }
+    }
+    lappend lengths $length
     puts [format "     chain %2d: %5d flops" $chain $length]
+}
+# Chains are cut at the ceiling of an equal share, so the last may fall
+# short by less than one flop for each chain.
+if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] >= $scan_chains} {
+    lappend problems "chains hold [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
 }
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {

@@ -1,0 +1,56 @@
+.. ---------------------------------------------------------------------------
+.. tile-signoff.rst : run S01, first full sign-off of the tile
+.. ---------------------------------------------------------------------------
+
+=======================================
+S01: first full sign-off of gemm_tile
+=======================================
+
+1 Run
+=====
+
+``signoff run signoff/gemm_tile.toml`` ran every check on the routed and
+filled tile of run T05 (``build/gemm_tile/final.odb`` and ``final.gds``). The
+engine bench served as the tile's bench, through all 16 tile copies. The
+verdict was SIGNOFF FAIL with three failing checks. Every other check passed,
+among them gatesim from four starts on both netlists, equivalence, the
+crossings, DRC with 0 markers beyond the stock rules, LVS, the grid and IR
+drop.
+
+2 Failures
+==========
+
+The failing items, as the command printed them, are the following.
+
+.. code-block:: none
+
+   setup/func/SS  -0.01766 ns (at least 0),
+                  g_row[2].u_row.g_mac[0].u_multiplier.g_level1[4].u_compressor.in3$_DFF_P_/QN
+                  to g_row[2].u_row.g_mac[8].product_q[14]$_DFF_P_/D; 1 of 7209 endpoints miss
+   slew/func/SS   48 pins over; worst g_row[0].u_row.g_mac[3].product_q[1]$_DFF_P_/SE
+                  0.3756 ns (at most 0.32)
+   record         runs/signoff.csv has no row for gemm_tile
+
+The setup miss is a stage-1 product path whose launching register feeds the
+Booth selection of all nine MACs of its row. The slew misses are scan-enable
+pins at the ends of long buffer chains, which meet the limit at TT and FF.
+The record needs a passing run with ``--record``.
+
+3 Figures
+=========
+
+The main figures of S01 are given in the following table.
+
+=================== ==========
+Figure              Value
+=================== ==========
+setup slack, SS     -17.7 ps
+hold slack, FF      +5.5 ps
+clock latency, SS   187 ps
+clock skew          18.4 ps
+clock slew, TT      25.4 ps
+IR drop             0.15%
+power (workload)    2.27 mW
+placed cells        21,185
+utilization         69.3%
+=================== ==========

@@ -1,0 +1,82 @@
+# annan-gemm
+
+annan-gemm is a LoRA-fused INT8 weight-stationary systolic matrix engine,
+implemented as an ASAP7 hard macro for a 1.2 GHz core clock. Sixteen copies
+of one hardened array tile (`gemm_tile`, 4 K-rows by 8 base columns plus one
+adapter column) form a 4 x 4 array under the top level `gemm_engine`, which
+holds the activation feeder, the weight loader, 27 SRAM macros, the INT32
+accumulators, the requantizing drain, the APB configuration port and the
+pass-through spine of the vector unit's bus. The engine performs 512 base and
+64 adapter multiply-accumulates per cycle.
+
+![Routed tile gemm_tile, run T05](doc/images/tile_final.png)
+
+**Status: not signed off.** The tile `gemm_tile` has been taken to GDS and
+through a full sign-off run (S01), which failed on one setup endpoint by
+17.7 ps, on the scan-enable slew of 48 pins at SS and on the missing run
+record. The engine `gemm_engine` has been synthesized and placed globally
+only (E02), 739 ps short of the clock. The picture shows the routed tile.
+Open items are listed in `signoff/pending`, and runs are described in
+`runs/index.rst`.
+
+## Targets and results
+
+The following table compares the specification's targets with the latest
+measured figure and the run that gave it. A dash means not yet measured.
+
+| Target | Specification | gemm_tile | gemm_engine |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833.3 ps, setup slack >= 0 | -17.7 ps, 1 endpoint (S01) | -738.9 ps at global placement (E02) |
+| Hold at FF | slack >= 0 with 8 ps uncertainty | +5.5 ps (S01) | - |
+| Throughput | >= 0.99 token rows per cycle | 1.0 in the engine bench (B02) | 1.0 (B02) |
+| Clock insertion | <= 350 ps tile, <= 595 ps engine | 187 ps at SS (S01) | - |
+| Clock skew | <= 80 ps tile, <= 100 ps engine | 18.4 ps (S01) | - |
+| Static IR drop | 1.0% tile, 2.0% engine | 0.15% (S01) | - |
+| SLVT share | <= 28% of cells | 12.2% (T05) | - |
+| Outline | tile near square at 60%, engine rectangle with channels <= 10 um | 63.9 x 69.1 um, 62.5% placed (T02), 69.3% routed (T05) | - |
+| Tile Liberty against flat timing | within 10 ps at SS, TT, FF | not compared | - |
+| Layers | tile M1-M6, engine M1-M7, M8-M9 power | routing check passes (S01) | - |
+| DRC and LVS | no error beyond a stock block's | 0 and pass (S01) | - |
+| Cells | about 27,000 per tile, 18,000 at the top | 17,161 synthesized (T02) | 34,760 synthesized by hand |
+
+The tile synthesizes to fewer cells than planned at the largest accepted
+`COLS` of 8, because the kit's XOR and majority cells are large. Its area of
+2,397 um2 lies close to the planned 2,600 to 3,400 um2. The top level is
+about twice its planned size, mostly in the 36 accumulator adders and the
+drain's multiplexers.
+
+## Repository
+
+| Folder          | Content                                                        |
+|-----------------|----------------------------------------------------------------|
+| `rtl/`          | Verilog RTL, one module per file (`tile/`, `top/`, `lib/`)     |
+| `tb/`           | engine testbench, four-state reset bench, simulation models    |
+| `model/`        | reference model, which also writes test cases                  |
+| `constraints/`  | SDC by level and mode                                          |
+| `flow/`         | Yosys and OpenROAD scripts, one per stage                      |
+| `signoff/`      | sign-off configurations, locked limits and the pending list    |
+| `designs/`      | design descriptions read by sign-off                           |
+| `doc/`          | specification, interface, integration notes, design review     |
+| `runs/`         | run table and records of the runs that decided something       |
+| `scripts/`      | the project's own checks                                       |
+| `tests/cases/`  | test inputs written by the project                             |
+
+## Tools
+
+The flow needs Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator 5,
+Icarus Verilog 13, KLayout, Python 3 and the ASAP7 platform files of
+OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), used where they lie.
+Sign-off is the installed `signoff` command, configured in `signoff/`.
+
+## Use
+
+`build/` may be a link to a folder outside the checkout. From a clean
+checkout:
+
+| Command              | Result                                                        |
+|----------------------|---------------------------------------------------------------|
+| `make ci`            | the test command: sign-off function checks of both levels, the tile through placement with its checks, early sign-off of both levels, model and reset checks |
+| `make tile-place`    | the tile through detailed placement                           |
+| `make engine-place`  | the engine through detailed placement                         |
+| `make signoff`       | every level to GDS and the full sign-off                      |
+| `make views`         | the hand-off views of both levels                             |
