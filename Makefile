@@ -173,9 +173,10 @@ engine-gds:          $(BUILD)/gemm_engine/final.gds
 # gives every view the slow corner's clock-to-output delay.
 TILE_VIEW_CORNERS := SS TT FF
 
-$(BUILD)/gemm_tile/views.inputs: $(BUILD)/gemm_tile/place.odb FORCE
-	@scripts/stamp.sh $@ $< flow/setup.tcl flow/gemm_tile.cfg.tcl flow/abstract.tcl \
-	    constraints/gemm_tile.func.sdc constraints/gemm_tile.interface.sdc
+# The views come from the routed tile, its extracted parasitics and its GDS.
+$(BUILD)/gemm_tile/views.inputs: $(BUILD)/gemm_tile/final.odb $(BUILD)/gemm_tile/final.gds FORCE
+	@scripts/stamp.sh $@ $< $(BUILD)/gemm_tile/final.spef $(BUILD)/gemm_tile/final.gds flow/setup.tcl \
+	    flow/gemm_tile.cfg.tcl flow/abstract.tcl constraints/gemm_tile.func.sdc constraints/gemm_tile.interface.sdc
 
 $(BUILD)/gemm_tile/views/gemm_tile.lef: $(BUILD)/gemm_tile/views.inputs
 	@mkdir -p $(@D)
@@ -187,6 +188,7 @@ $(BUILD)/gemm_tile/views/gemm_tile.lef: $(BUILD)/gemm_tile/views.inputs
 	done
 
 $(BUILD)/gemm_tile/views/gemm_tile_SS.lib: $(BUILD)/gemm_tile/views/gemm_tile.lef
+$(BUILD)/gemm_tile/views/gemm_tile.gds: $(BUILD)/gemm_tile/views/gemm_tile.lef
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -243,3 +245,5 @@ clean-engine:
 # ---------------------------------------------------------------------------
 
 include mk/ci.mk
+
+include mk/signoff.mk

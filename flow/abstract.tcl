@@ -25,7 +25,7 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $build/vie
 
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
-    write_verilog -remove_cells [get_lib_cells {TAPCELL* FILLER* DECAP*}] $build/views/$design.v
+    write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/views/$design.v
     write_sdc -no_timestamp $build/views/$design.sdc
     file copy -force $build/final.spef $build/views/$design.spef
     file copy -force $build/final.gds $build/views/$design.gds

@@ -33,8 +33,11 @@ global_connect
 # Rule check
 # ---------------------------------------------------------------------------
 
+# A check of the whole tile also marks the edges of its own tiles, so the
+# count is a bound. The router's count stands in route_report.txt, and
+# sign-off repeats the check at several tile sizes to part the two.
 drt::check_drc -output_file $build/final_drc.rpt -marker_name final
-set violations [[$block findMarkerCategory final] getMarkerCount]
+set markers [[$block findMarkerCategory final] getMarkerCount]
 
 # ---------------------------------------------------------------------------
 # Final database
@@ -77,7 +80,7 @@ foreach timing_corner $corners {
 report_stage final
 
 set stage final
-set stage_figures [dict create drc_violations $violations]
+set stage_figures [dict create drc_markers $markers]
 source flow/stage_report.tcl
 
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 \

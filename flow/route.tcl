@@ -53,6 +53,8 @@ report_stage repaired
 # Antennas
 # ---------------------------------------------------------------------------
 
+# The kit's LEF has no antenna rules and no diode cell, so both steps find
+# nothing on ASAP7. They stay for the rules of a kit that has them.
 repair_antennas
 check_antennas -report_file $build/route_antennas.rpt
 

@@ -25,6 +25,7 @@ T04    gemm_tile   routing      -8.9      -106.7       7.9      0        0     3
 T05    gemm_tile   final        -17.7     -17.7        5.5      0        196   3,015 um2, 69.3%
 E01    gemm_engine global place -4,379    -9,044,126   ..       ..       ..    ..
 E02    gemm_engine global place -738.9    -144,875     ..       ..       ..    ..
+E03    gemm_engine placement    -83.2     -1,995.5     10.0     ..       ..    297 x 363 um
 ====== =========== ============ ========= ============ ======== ======== ===== =================
 
 Function runs are listed in the following table.

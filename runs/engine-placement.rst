@@ -1,0 +1,52 @@
+.. ---------------------------------------------------------------------------
+.. engine-placement.rst : runs E01 to E03, first engine placements
+.. ---------------------------------------------------------------------------
+
+=======================================
+E01 to E03: first engine placements
+=======================================
+
+1 Runs
+======
+
+The engine was synthesized with the tile read through its SS Liberty view
+(34,768 cells, 7,658 flip-flops, 32 clock gates, 43 macros) and placed on
+the floorplan of ``flow/gemm_engine.floorplan.tcl``. E01 still timed the
+reset-bypass path from ``test_mode`` through the reset synchronizer's
+multiplexer to ``apb_pready`` in one core period, and that path missed by
+about 4.3 ns. The constraints were reworked between E01, E02 and E03, and the
+path report of E02 was not kept. In E03, ``scan_en`` and ``test_mode`` are
+bounded by the 5 ns shift period in the flow and held by case analysis in
+sign-off.
+
+====== ============= ============ ===============================
+Run    WNS (ps)      TNS (ps)     Stage
+====== ============= ============ ===============================
+E01    -4,379        -9,044,126   global placement
+E02    -738.9        -144,875     global placement
+E03    -83.2         -1,995.5     detailed placement
+====== ============= ============ ===============================
+
+2 Remaining paths of E03
+========================
+
+The floorplan check passes every item, among them the spine of 8.64 um, the
+1,205 nets that cross it and the macro orientations. The remaining misses
+come from the RTL:
+
+* ``wl_tready`` (-83 ps) and ``act_ready`` (-81 ps) start at the core reset
+  synchronizer, pass its test-mode multiplexer and the reset tree across the
+  die, and gate the outputs in the same cycle.
+* The accumulator sums (down to -68 ps, 72 endpoints) add the 32-bit SRAM
+  read data (240 ps with the 10% derate) in the cycle of the read.
+* The drain products (down to -49 ps, 27 endpoints) multiply the
+  up-projection RAM's read data in the cycle of the read.
+
+3 Next fix
+==========
+
+The output gating is to take a local copy of the synchronized reset beside
+the outputs, and the accumulator and drain are to register the SRAM read data
+before the adder and the multiplier, as the specification's budget of one
+SRAM access or one adder per stage asks. These are RTL changes and were not
+made in this run.
