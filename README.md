@@ -47,6 +47,25 @@ The tile synthesizes to fewer cells than planned at the largest accepted
 about twice its planned size, mostly in the 36 accumulator adders and the
 drain's multiplexers.
 
+Engine timing rests on the kit's typical-only SRAM Liberty views, derated by
+10%, so the engine figures are estimates. Runs T03 to T05 and S01 were made
+with the back-end scripts shortly before commit 3ab05a7, and commit a1af147
+then changed `flow/finish.tcl` and `flow/route.tcl`. They have not yet been
+rebuilt from a clean checkout.
+
+## Own checks
+
+The `signoff` command is the project's sign-off. The project's own scripts
+cover what it does not measure, as the following table shows.
+
+| Check | Script | State |
+|---|---|---|
+| Four-state reset simulation (Icarus): no control output unknown after reset | `scripts/reset_x.sh` | passes; fails as it must on `tests/cases/reset_x_bad.patch` |
+| Floorplan, pins, twins, channels, macro orientation, layers, scan chains | `scripts/check_floorplan.tcl` | passes on the tile (T02) and the engine (E03); fails as it must on `tests/cases/check_floorplan_bad.tcl` |
+| Flat timing of the assembled array against the tile's Liberty | not written | open, listed as `flat_timing` |
+| Scan shift simulation through every chain | not written | open, listed as `scan_shift` |
+| Engine clock insertion and skew | not measured | open, listed as `engine_clock` |
+
 ## Repository
 
 | Folder          | Content                                                        |
