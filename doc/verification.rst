@@ -243,7 +243,8 @@ its valid?                               exception.
 The testbench does not cover the following, and each needs another check.
 
 * Scan: ``scan_out`` is not checked, and ``test_mode`` and ``scan_en`` stay at
-  0. The scan shift is covered by its own simulation.
+  0. The scan shift is to be covered by a simulation of its own, which is
+  not written yet.
 * Wrapping: the INT32 wrap of the sums is in the scoreboard and the model, but
   no test runs enough passes to reach it. PASSES is not run past 2^16.
 * Same-cycle events: a STATUS flag set in the cycle of its W1C, and an APB
@@ -256,3 +257,26 @@ The testbench does not cover the following, and each needs another check.
   reset, as the specification requires, so stale contents are never read.
 * Assertions inside the design, such as a same-address check in the memory
   models, are not part of this testbench.
+
+8 Mutants
+=========
+
+The CI run on commit 3ab05a7 caught 27 of 30 mutants over the engine and 20
+of 20 in its control logic, and passed the tile's bars as well. The
+following survivors are open weaknesses of the testbench, each to be answered
+with a better test.
+
+============================================ ===================================
+Survivor                                     Why no run fails
+============================================ ===================================
+clock pin of a conveyor clock gate inverted  the gate's enable is stable around
+(``clock_gate.v``)                           both edges in every test
+reset value of the result-queue credits      two credits and one still behave
+(``gemm_result_queue.v``, bit 0)             alike at the tested back-pressure
+``valid_a`` of a tile conveyor stuck at 1    a beat with count 0 is written
+(``tile_conveyor.v``)                        again with the same data
+``hops_a[2]`` stuck at 1 in the forward      not reached by the conveyor beats
+test (``tile_conveyor.v``, tile level)       of the tests
+tile ``valid_q`` or ``valid1`` stuck at 1    an idle row only recomputes sums
+(``tile_row.v``, tile level)                 that no valid token uses
+============================================ ===================================
