@@ -36,7 +36,8 @@ layout.read(def_file, options)
 top = layout.cell(design)
 
 # The cells come in with their LEF abstracts. Those are emptied and filled
-# from the kit's GDS, and vias keep the shapes that the DEF gave them.
+# from the kit's GDS and the macros' own, and vias keep the shapes that the
+# DEF gave them.
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
@@ -77,5 +78,8 @@ for name in orphans:
 if empty or orphans:
     sys.exit(1)
 
-output.write(gds_file)
+# Without time stamps the same database always streams to the same bytes.
+stream = pya.SaveLayoutOptions()
+stream.gds2_write_timestamps = False
+output.write(gds_file, stream)
 print(f"{design}: {sum(1 for _ in output.each_cell()) - 1} cells streamed to {gds_file}")

@@ -21,12 +21,11 @@ gui::set_display_controls "Misc/Instances/names" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Heat Maps/Placement Density" visible true
 
-# The routed stages show their wires on all tile layers in place of the
-# density map.
+# The routed stages show the clock tree's wires in place of the density
+# map. With every signal wire the picture is a texture ten times larger.
 if {$stage ne "place"} {
     gui::set_display_controls "Heat Maps/Placement Density" visible false
-    gui::set_display_controls "Nets/*" visible true
-    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Nets/Clock" visible true
 }
 gui::fit
 

@@ -23,6 +23,7 @@ T02    gemm_tile   placement    -0.9      -0.9         -38.7    ..       ..    2
 T03    gemm_tile   clock tree   -1.0      -2.1         9.3      ..       ..    3,013 um2, 69.2%
 T04    gemm_tile   routing      -8.9      -106.7       7.9      0        0     3,015 um2, 69.3%
 T05    gemm_tile   final        -17.7     -17.7        5.5      0        196   3,015 um2, 69.3%
+T06    gemm_tile   final        +8.0      0            6.4      0        204   69.5%
 E01    gemm_engine global place -4,379    -9,044,126   ..       ..       ..    ..
 E02    gemm_engine global place -738.9    -144,875     ..       ..       ..    ..
 E03    gemm_engine placement    -83.2     -1,995.5     10.0     ..       ..    297 x 363 um
@@ -38,4 +39,5 @@ B02    bench        11 of 11 runs pass, rows per cycle 1.0               bench-t
 M01    mutants      cannot run, runs fail on the netlist form of the RTL mutants-slot-table.rst
 M02    mutants      engine 27 of 30 and 20 of 20, tile passes            mutants-slot-table.rst
 S01    gemm_tile    full sign-off on T05, fails slack, electrical, record tile-signoff.rst
+S02    gemm_tile    full sign-off on T06, every check passes but record  tile-signoff.rst
 ====== ============ ==================================================== ===========================

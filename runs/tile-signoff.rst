@@ -54,3 +54,29 @@ power (workload)    2.27 mW
 placed cells        21,185
 utilization         69.3%
 =================== ==========
+
+4 Fix and S02
+=============
+
+After global route the timing repair now runs with a 30% slew margin and a
+15 ps setup margin, cells are legalized without padding after the clock tree,
+and ``scan_en_in`` takes its input delay from the clock edge, so that the
+tree's latency no longer comes out of the 150 ps feed-through budget. The
+rebuilt tile (T06, ``make tile-final tile-gds views``) went through a second
+full run, S02, in which every check passed but ``record``. The 204 markers of
+the flow's own whole-tile rule check after fill lie on its tile edges, and
+the sign-off routing check finds none.
+
+=================== ========== ==========
+Figure              S01        S02
+=================== ========== ==========
+setup slack, SS     -17.7 ps   +8.0 ps
+hold slack, FF      +5.5 ps    +6.4 ps
+SE slew over limit  48 pins    0
+clock latency, SS   187 ps     187 ps
+clock skew          18.4 ps    17.9 ps
+IR drop             0.15%      0.15%
+=================== ========== ==========
+
+S02 is not yet signed off, because ``runs/signoff.csv`` has no tile row. A
+run with ``--record`` and a commit of that file close it.

@@ -12,9 +12,8 @@ pass-through spine of the vector unit's bus. The engine performs 512 base and
 ![Placed engine gemm_engine, run E03](doc/images/engine_place.png) ![Routed tile gemm_tile, run T05](doc/images/tile_final.png)
 
 **Status: not signed off.** The tile `gemm_tile` has been taken to GDS and
-through a full sign-off run (S01), which failed on one setup endpoint by
-17.7 ps, on the scan-enable slew of 48 pins at SS and on the missing run
-record. The engine `gemm_engine` has been placed (E03) with a setup WNS of
+hand-off views, and its second full sign-off run (S02) passed every check but
+the run record, which a run with `--record` closes. The engine `gemm_engine` has been placed (E03) with a setup WNS of
 -83.2 ps at SS, short of the 5% allowed at placement, and has no clock tree
 yet. The pictures show the placed engine, with the 16 tiles, the spine, the
 west macro column and the south band of accumulators, and the routed tile.
@@ -28,17 +27,17 @@ measured figure and the run that gave it. A dash means not yet measured.
 
 | Target | Specification | gemm_tile | gemm_engine |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833.3 ps, setup slack >= 0 | -17.7 ps, 1 endpoint (S01) | -83.2 ps at placement (E03) |
-| Hold at FF | slack >= 0 with 8 ps uncertainty | +5.5 ps (S01) | - |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833.3 ps, setup slack >= 0 | +8.0 ps (S02) | -83.2 ps at placement (E03) |
+| Hold at FF | slack >= 0 with 8 ps uncertainty | +6.4 ps (S02) | - |
 | Throughput | >= 0.99 token rows per cycle | 1.0 in the engine bench (B02) | 1.0 (B02) |
-| Clock insertion | <= 350 ps tile, <= 595 ps engine | 187 ps at SS (S01) | - |
-| Clock skew | <= 80 ps tile, <= 100 ps engine | 18.4 ps (S01) | - |
-| Static IR drop | 1.0% tile, 2.0% engine | 0.15% (S01) | - |
+| Clock insertion | <= 350 ps tile, <= 595 ps engine | 187 ps at SS (S02) | - |
+| Clock skew | <= 80 ps tile, <= 100 ps engine | 17.9 ps (S02) | - |
+| Static IR drop | 1.0% tile, 2.0% engine | 0.15% (S02) | - |
 | SLVT share | <= 28% of cells | 12.2% (T05) | 21.3% placed (E03) |
 | Outline | tile near square at 60%, engine rectangle with channels <= 10 um | 63.9 x 69.1 um, 62.5% placed (T02), 69.3% routed (T05) | 297.2 x 362.6 um, spine 8.64 um, top logic at 38.3% of its area (E03) |
 | Tile Liberty against flat timing | within 10 ps at SS, TT, FF | not compared | - |
-| Layers | tile M1-M6, engine M1-M7, M8-M9 power | routing check passes (S01) | - |
-| DRC and LVS | no error beyond a stock block's | 0 and pass (S01) | - |
+| Layers | tile M1-M6, engine M1-M7, M8-M9 power | routing check passes (S02) | - |
+| DRC and LVS | no error beyond a stock block's | 0 and pass (S02) | - |
 | Cells | about 27,000 per tile, 18,000 at the top | 17,161 synthesized (T02) | 34,768 synthesized (E03) |
 
 The tile synthesizes to fewer cells than planned at the largest accepted
@@ -48,10 +47,9 @@ about twice its planned size, mostly in the 36 accumulator adders and the
 drain's multiplexers.
 
 Engine timing rests on the kit's typical-only SRAM Liberty views, derated by
-10%, so the engine figures are estimates. Runs T03 to T05 and S01 were made
-with the back-end scripts shortly before commit 3ab05a7, and commit a1af147
-then changed `flow/finish.tcl` and `flow/route.tcl`. They have not yet been
-rebuilt from a clean checkout.
+10%, so the engine figures are estimates. Run T06 and S02 were made by `make tile-final
+tile-gds views` from the committed scripts, in a build folder that was not
+clean.
 
 ## Own checks
 
