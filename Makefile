@@ -28,7 +28,7 @@ KLAYOUT  := klayout -b
 
 LIB_RTL := rtl/gemm_params.vh $(sort $(wildcard rtl/lib/*.v))
 
-gemm_tile_RTL   := $(sort $(wildcard rtl/tile/*.v)) $(LIB_RTL)
+gemm_tile_RTL   := $(sort $(wildcard rtl/tile/*.v)) rtl/gemm_params.vh rtl/lib/clock_gate.v
 gemm_engine_RTL := rtl/gemm_engine.v $(sort $(wildcard rtl/top/*.v)) $(LIB_RTL) rtl/tile/gemm_tile.v
 
 gemm_tile_VIEWS   :=

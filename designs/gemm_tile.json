@@ -24,6 +24,7 @@
       "rtl/lib/ram_256x128.v",
       "rtl/lib/sync_bit.v",
       "rtl/lib/reset_sync.v",
+      "rtl/lib/reset_sync_ports.v",
       "tb/models/ICGx2_ASAP7_75t_L.v",
       "tb/gemm_engine_tb.sv"
     ],

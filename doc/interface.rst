@@ -240,10 +240,12 @@ shift mode both run at 5 ns with ``scan_en`` and ``test_mode`` at 1.
 
 ``rst_n`` is sampled by a two-stage synchronizer on ``clk``. The core is in reset
 from the second rising edge of ``clk`` at which ``rst_n`` is sampled low until
-the second rising edge at which it is sampled high. While the core is in reset:
+the second rising edge at which it is sampled high. The core's registers take
+their reset values one cycle later, from a fanout register, and leave reset
+one cycle later. While the core is in reset:
 
 * ``act_ready``, ``wl_tready`` and ``res_tvalid`` are 0, from the first cycle of
-  the reset,
+  the reset, and stay 0 in the first cycle after it,
 * the pass, set and job state, the token slot table and every register in
   Section 9 return to their reset values,
 * a pass, weight set or result packet that the reset cuts is lost, and the next

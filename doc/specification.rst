@@ -55,7 +55,11 @@ Modes         ``func``, ``shift``   ``shift`` runs ``clk`` and ``pclk`` at 5 ns
 ============= ===================== =============================================
 
 Every reset acts synchronously behind its two-stage synchronizer, because
-ASAP7 scan flops have no asynchronous reset. The tile has no reset. Its registers hold
+ASAP7 scan flops have no asynchronous reset. The core reset reaches the core's
+registers from a fanout register one cycle after the synchronizer, whose own
+output gates only ``act_ready``, ``wl_tready`` and ``res_tvalid``. The ports
+thereby fall in the first cycle of the reset without a path through the reset
+tree. The tile has no reset. Its registers hold
 data that the top overwrites before use, and its valid bits are flushed
 because the top drives every tile valid input low for the whole core reset.
 The behaviour of each reset and its minimum length are given in the interface
@@ -140,8 +144,11 @@ column 3. Each has one 24-bit register that holds the even rank's sum for the
 one cycle until its partner arrives.
 
 The first pass of a job writes the sign-extended sum without a read. Later
-passes read, add modulo 2^32 and write back. L, the number of cycles from the
-read of an address to its write, is 2. A pass of L tokens or fewer could
+passes read, add modulo 2^32 and write back. The cycle after the read
+registers the macro's read data, through one gate that gives zero in the
+first pass, and the lane pair. The next cycle adds them and writes the sum, so
+that no stage holds both a macro access and an adder. L, the number of cycles
+from the read of an address to its write, is 2. A pass of L tokens or fewer could
 therefore meet its successor's read on one address in one cycle, so the
 engine holds ``act_ready`` low after such a pass until its last write has
 landed.
@@ -157,7 +164,12 @@ even and saturating. The slot comes from the token slot table, 64 entries of
 up-projection then produces two outputs per cycle, each the accumulator lane
 plus the sum over the four ranks of the slot's up-projection weight times the
 requantized value. A token takes 16 cycles and four 256-bit beats of eight
-INT32 outputs. The drain stalls while ``res_tready`` is low, and it owns the
+INT32 outputs. The up-projection runs in four stages after the launch of each
+cycle: m1 registers the macro's word with no logic after the macro, m2 forms
+the eight products, m3 sums them over the ranks, and m4 adds the accumulator
+lane and loads the beat. A beat takes a credit of the two-entry result queue
+when its last cycle launches, four cycles before it is pushed, so that two
+credits keep one beat every four cycles. The drain stalls while ``res_tready`` is low, and it owns the
 single port of the up-projection macro for the whole of a job's final pass and
 drain.
 

@@ -61,13 +61,17 @@ module gemm_engine (
     // Core reset
     // -----------------------------------------------------------------------
 
+    // The handshake outputs fall with the synchronizer's output, and the
+    // core's reset tree follows one cycle later from a fanout register.
     wire core_reset;
+    wire port_reset;
 
-    reset_sync u_core_reset (
-        .clk       (clk),
-        .reset_n   (rst_n),
-        .test_mode (test_mode),
-        .reset     (core_reset)
+    reset_sync_ports u_core_reset (
+        .clk        (clk),
+        .reset_n    (rst_n),
+        .test_mode  (test_mode),
+        .port_reset (port_reset),
+        .reset      (core_reset)
     );
 
     // -----------------------------------------------------------------------
@@ -109,6 +113,7 @@ module gemm_engine (
     gemm_front u_front (
         .clk                (clk),
         .reset              (core_reset),
+        .port_reset         (port_reset),
         .scan_en            (scan_en),
         .act_valid          (act_valid),
         .act_ready          (act_ready),
@@ -256,6 +261,7 @@ module gemm_engine (
     gemm_back u_back (
         .clk              (clk),
         .reset            (core_reset),
+        .port_reset       (port_reset),
         .scan_en          (scan_en),
         .col_psum         (col_psum),
         .col_apsum        (col_apsum),

@@ -37,7 +37,8 @@ module gemm_accum (
     // -----------------------------------------------------------------------
 
     // Stage k holds the token announced k cycles earlier. Column c reads at
-    // stage 19+c, adds its psum at stage 20+c and writes at stage 21+c.
+    // stage 19+c, registers the read data and its psum at stage 20+c, and
+    // adds and writes at stage 21+c.
     reg  [STAGES:1]     chain_valid;
     reg  [STAGES:1]     chain_first;
     reg  [6*STAGES-1:0] chain_index;
@@ -84,10 +85,10 @@ module gemm_accum (
             wire [5:0]  drain_address;
             wire [47:0] psum_pair;
             wire [63:0] read_data;
-            wire [31:0] low_old;
-            wire [31:0] high_old;
-            wire        sum_clk;
-            reg  [63:0] sum;
+            wire [63:0] sum;
+            wire        add_clk;
+            reg  [63:0] old_sum;
+            reg  [47:0] new_pair;
 
             // Lane pair and drain port
             if (m < BASE) begin : g_base
@@ -123,21 +124,23 @@ module gemm_accum (
                 .write_data    (sum)
             );
 
-            // Add stage
-            assign low_old  = read_data[31:0]  & {32{~chain_first[ADD]}};
-            assign high_old = read_data[63:32] & {32{~chain_first[ADD]}};
-
-            clock_gate u_sum_gate (
+            // Stage ADD registers the macro's read data, through one gate that
+            // gives zero in the job's first pass, and the lane pair.
+            clock_gate u_add_gate (
                 .clk         (clk),
                 .enable      (chain_valid[ADD]),
                 .test_enable (scan_en),
-                .gated_clk   (sum_clk)
+                .gated_clk   (add_clk)
             );
 
-            always @(posedge sum_clk) begin
-                sum[31:0]  <= low_old  + {{8{psum_pair[23]}}, psum_pair[23:0]};
-                sum[63:32] <= high_old + {{8{psum_pair[47]}}, psum_pair[47:24]};
+            always @(posedge add_clk) begin
+                old_sum  <= chain_first[ADD] ? 64'd0 : read_data;
+                new_pair <= psum_pair;
             end
+
+            // Stage WRITE adds and writes in one cycle
+            assign sum[31:0]  = old_sum[31:0]  + {{8{new_pair[23]}}, new_pair[23:0]};
+            assign sum[63:32] = old_sum[63:32] + {{8{new_pair[47]}}, new_pair[47:24]};
         end
     endgenerate
 

@@ -5,6 +5,7 @@
 module gemm_back (
     input          clk,
     input          reset,
+    input          port_reset,
     input          scan_en,
 
     // Array outputs
@@ -91,6 +92,7 @@ module gemm_back (
     gemm_drain u_drain (
         .clk              (clk),
         .reset            (reset),
+        .port_reset       (port_reset),
         .scan_en          (scan_en),
         .job_end          (job_end),
         .job_tokens       (job_tokens),

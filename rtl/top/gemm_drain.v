@@ -5,6 +5,7 @@
 module gemm_drain (
     input             clk,
     input             reset,
+    input             port_reset,
     input             scan_en,
 
     // Job control
@@ -169,18 +170,19 @@ module gemm_drain (
     // -----------------------------------------------------------------------
 
     // Phase m of a token produces outputs 2m and 2m+1. Each beat of four
-    // phases takes a credit of the result queue when it starts.
+    // phases takes a credit of the result queue when its last phase
+    // launches, four cycles before the beat is pushed.
     reg  [3:0]  phase;
     reg  [5:0]  mac_token;
     reg  [4:0]  slot_current;
     reg  [31:0] q_current;
     wire        credit_available;
 
-    wire beat_start  = (phase[1:0] == 2'd0);
+    wire beat_end    = (phase[1:0] == 2'd3);
     wire token_start = (phase == 4'd0);
     wire token_last  = (mac_token == last_token);
 
-    wire launch = mac_run & (~beat_start | (credit_available & (~token_start | next_valid)));
+    wire launch = mac_run & (~beat_end | credit_available) & (~token_start | next_valid);
 
     assign token_take = launch & token_start;
     assign mac_end    = launch & (phase == 4'd15) & token_last;
@@ -211,7 +213,7 @@ module gemm_drain (
     // -----------------------------------------------------------------------
 
     // Even phases read the word of four outputs, and odd phases use the
-    // word still on the macro's outputs. Writes wait from job_end to the
+    // same word from the register of stage m1. Writes wait from job_end to the
     // drain's last read, so that a drain uses the words written before it.
     wire [4:0]   up_slot = token_start ? next_slot : slot_current;
     wire         up_read = launch & ~phase[0];
@@ -229,17 +231,18 @@ module gemm_drain (
     );
 
     // -----------------------------------------------------------------------
-    // Products
+    // Read data and accumulator reads
     // -----------------------------------------------------------------------
 
+    // Stage m1 registers the macro's word straight from its outputs, with
+    // the token's ranks, on even phases. Odd phases use the same word.
     reg          m1_valid;
     reg  [3:0]   m1_phase;
     reg  [5:0]   m1_token;
     reg          m1_last;
-    reg  [127:0] products;
-    wire         product_clk;
-
-    wire [63:0] up_pair = m1_phase[0] ? up_word[127:64] : up_word[63:0];
+    reg  [127:0] word;
+    reg  [31:0]  word_q;
+    wire         word_clk;
 
     always @(posedge clk) begin
         if (reset)
@@ -256,19 +259,16 @@ module gemm_drain (
         end
     end
 
-    clock_gate u_product_gate (
+    clock_gate u_word_gate (
         .clk         (clk),
-        .enable      (m1_valid),
+        .enable      (m1_valid & ~m1_phase[0]),
         .test_enable (scan_en),
-        .gated_clk   (product_clk)
+        .gated_clk   (word_clk)
     );
 
-    // Product 4o+r is output o of the pair times rank r
-    integer p;
-
-    always @(posedge product_clk) begin
-        for (p = 0; p < 8; p = p + 1)
-            products[16 * p +: 16] <= $signed(up_pair[8 * p +: 8]) * $signed(q_current[8 * (p % 4) +: 8]);
+    always @(posedge word_clk) begin
+        word   <= up_word;
+        word_q <= q_current;
     end
 
     // Base lanes 2m and 2m+1 are one word of accumulator macro m
@@ -284,15 +284,17 @@ module gemm_drain (
     end
 
     // -----------------------------------------------------------------------
-    // Rank sums and base lanes
+    // Products and base lanes
     // -----------------------------------------------------------------------
 
-    reg         m2_valid;
-    reg  [3:0]  m2_phase;
-    reg         m2_last;
-    reg  [35:0] rank_sums;
-    reg  [63:0] base;
-    wire        sum_clk;
+    reg          m2_valid;
+    reg  [3:0]   m2_phase;
+    reg          m2_last;
+    reg  [127:0] products;
+    reg  [63:0]  base;
+    wire         product_clk;
+
+    wire [63:0] up_pair = m2_phase[0] ? word[127:64] : word[63:0];
 
     always @(posedge clk) begin
         if (reset)
@@ -308,35 +310,35 @@ module gemm_drain (
         end
     end
 
-    clock_gate u_sum_gate (
+    clock_gate u_product_gate (
         .clk         (clk),
         .enable      (m2_valid),
         .test_enable (scan_en),
-        .gated_clk   (sum_clk)
+        .gated_clk   (product_clk)
     );
 
-    integer o;
+    // Product 4o+r is output o of the pair times rank r
+    integer p;
 
-    always @(posedge sum_clk) begin
-        for (o = 0; o < 2; o = o + 1)
-            rank_sums[18 * o +: 18] <= {{2{products[64 * o + 15]}}, products[64 * o      +: 16]}
-                                     + {{2{products[64 * o + 31]}}, products[64 * o + 16 +: 16]}
-                                     + {{2{products[64 * o + 47]}}, products[64 * o + 32 +: 16]}
-                                     + {{2{products[64 * o + 63]}}, products[64 * o + 48 +: 16]};
+    always @(posedge product_clk) begin
+        for (p = 0; p < 8; p = p + 1)
+            products[16 * p +: 16] <= $signed(up_pair[8 * p +: 8]) * $signed(word_q[8 * (p % 4) +: 8]);
     end
 
-    always @(posedge sum_clk) begin
+    always @(posedge product_clk) begin
         base <= base_data[64 * m2_phase +: 64];
     end
 
     // -----------------------------------------------------------------------
-    // Outputs and beat assembly
+    // Rank sums
     // -----------------------------------------------------------------------
 
-    reg          m3_valid;
-    reg  [3:0]   m3_phase;
-    reg          m3_last;
-    wire [191:0] assembly;
+    reg         m3_valid;
+    reg  [3:0]  m3_phase;
+    reg         m3_last;
+    reg  [35:0] rank_sums;
+    reg  [63:0] base_held;
+    wire        sum_clk;
 
     always @(posedge clk) begin
         if (reset)
@@ -352,8 +354,52 @@ module gemm_drain (
         end
     end
 
-    wire [31:0] out_low  = base[31:0]  + {{14{rank_sums[17]}}, rank_sums[17:0]};
-    wire [31:0] out_high = base[63:32] + {{14{rank_sums[35]}}, rank_sums[35:18]};
+    clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (m3_valid),
+        .test_enable (scan_en),
+        .gated_clk   (sum_clk)
+    );
+
+    integer o;
+
+    always @(posedge sum_clk) begin
+        for (o = 0; o < 2; o = o + 1)
+            rank_sums[18 * o +: 18] <= {{2{products[64 * o + 15]}}, products[64 * o      +: 16]}
+                                     + {{2{products[64 * o + 31]}}, products[64 * o + 16 +: 16]}
+                                     + {{2{products[64 * o + 47]}}, products[64 * o + 32 +: 16]}
+                                     + {{2{products[64 * o + 63]}}, products[64 * o + 48 +: 16]};
+    end
+
+    always @(posedge sum_clk) begin
+        base_held <= base;
+    end
+
+    // -----------------------------------------------------------------------
+    // Outputs and beat assembly
+    // -----------------------------------------------------------------------
+
+    reg          m4_valid;
+    reg  [3:0]   m4_phase;
+    reg          m4_last;
+    wire [191:0] assembly;
+
+    always @(posedge clk) begin
+        if (reset)
+            m4_valid <= 1'b0;
+        else
+            m4_valid <= m3_valid;
+    end
+
+    always @(posedge clk) begin
+        if (m3_valid) begin
+            m4_phase <= m3_phase;
+            m4_last  <= m3_last;
+        end
+    end
+
+    wire [31:0] out_low  = base_held[31:0]  + {{14{rank_sums[17]}}, rank_sums[17:0]};
+    wire [31:0] out_high = base_held[63:32] + {{14{rank_sums[35]}}, rank_sums[35:18]};
 
     genvar s;
 
@@ -364,7 +410,7 @@ module gemm_drain (
 
             clock_gate u_slice_gate (
                 .clk         (clk),
-                .enable      (m3_valid & (m3_phase[1:0] == s)),
+                .enable      (m4_valid & (m4_phase[1:0] == s)),
                 .test_enable (scan_en),
                 .gated_clk   (slice_clk)
             );
@@ -384,13 +430,14 @@ module gemm_drain (
     gemm_result_queue u_queue (
         .clk              (clk),
         .reset            (reset),
+        .port_reset       (port_reset),
         .scan_en          (scan_en),
-        .take             (launch & beat_start),
+        .take             (launch & beat_end),
         .credit_available (credit_available),
-        .push             (m3_valid & (m3_phase[1:0] == 2'd3)),
+        .push             (m4_valid & (m4_phase[1:0] == 2'd3)),
         .push_data        ({out_high, out_low, assembly}),
-        .push_last        (m3_phase[3:2] == 2'd3),
-        .push_final       ((m3_phase == 4'd15) & m3_last),
+        .push_last        (m4_phase[3:2] == 2'd3),
+        .push_final       ((m4_phase == 4'd15) & m4_last),
         .final_accepted   (final_accepted),
         .res_tvalid       (res_tvalid),
         .res_tready       (res_tready),

@@ -5,6 +5,7 @@
 module gemm_front (
     input          clk,
     input          reset,
+    input          port_reset,
     input          scan_en,
 
     // Activations
@@ -78,6 +79,7 @@ module gemm_front (
     gemm_pass_ctrl u_pass_ctrl (
         .clk                (clk),
         .reset              (reset),
+        .port_reset         (port_reset),
         .act_valid          (act_valid),
         .act_ready          (act_ready),
         .act_last           (act_last),
@@ -129,6 +131,7 @@ module gemm_front (
     gemm_loader u_loader (
         .clk              (clk),
         .reset            (reset),
+        .port_reset       (port_reset),
         .scan_en          (scan_en),
         .wl_tvalid        (wl_tvalid),
         .wl_tready        (wl_tready),

@@ -5,6 +5,7 @@
 module gemm_loader (
     input          clk,
     input          reset,
+    input          port_reset,
     input          scan_en,
 
     // Weight load stream
@@ -63,7 +64,7 @@ module gemm_loader (
     wire entry0_clk;
     wire entry1_clk;
 
-    assign wl_tready = ready & ~reset;
+    assign wl_tready = ready & ~port_reset;
     assign take      = wl_tvalid & wl_tready;
 
     clock_gate u_entry0_gate (

@@ -5,6 +5,7 @@
 module gemm_pass_ctrl (
     input             clk,
     input             reset,
+    input             port_reset,
 
     // Activation handshake
     input             act_valid,
@@ -71,7 +72,7 @@ module gemm_pass_ctrl (
     wire continue_ok;
     wire can_start;
 
-    assign act_ready   = ready & ~reset;
+    assign act_ready   = ready & ~port_reset;
     assign accept      = act_valid & act_ready;
     assign last_token  = act_last | (&index);
     assign pass_start  = accept & (index == 6'd0);

@@ -5,6 +5,7 @@
 module gemm_result_queue (
     input          clk,
     input          reset,
+    input          port_reset,
     input          scan_en,
 
     // Beat credits
@@ -110,7 +111,7 @@ module gemm_result_queue (
         out_beat <= skid_valid ? skid_beat : push_beat;
     end
 
-    assign res_tvalid = out_valid & ~reset;
+    assign res_tvalid = out_valid & ~port_reset;
     assign res_tdata  = out_beat[255:0];
     assign res_tlast  = out_beat[256];
 
