@@ -46,6 +46,10 @@ gemm_engine_MACRO_LEFS   := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.l
 gemm_engine_MACRO_GDS    := $(BUILD)/gemm_tile/views/gemm_tile.gds
 gemm_engine_EMPTY_CELLS  := fake.*
 
+# Clock tree script of each level
+gemm_tile_CTS    := cts
+gemm_engine_CTS  := engine_cts
+
 setup_files = flow/setup.tcl flow/$(1).cfg.tcl $(wildcard constraints/$(1).*.sdc)
 
 # ---------------------------------------------------------------------------
@@ -93,7 +97,7 @@ $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb flow/image.tcl
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(GUI) -log $(BUILD)/$(1)/image.log flow/image.tcl > /dev/null
 
 $(BUILD)/$(1)/cts.inputs: $(BUILD)/$(1)/place.odb FORCE
-	@scripts/stamp.sh $$@ $$< $(call setup_files,$(1)) flow/cts.tcl flow/stage_report.tcl
+	@scripts/stamp.sh $$@ $$< $(call setup_files,$(1)) flow/$($(1)_CTS).tcl flow/stage_report.tcl
 
 $(BUILD)/$(1)/route.inputs: $(BUILD)/$(1)/cts.odb FORCE
 	@scripts/stamp.sh $$@ $$< $(call setup_files,$(1)) flow/route.tcl flow/stage_report.tcl
@@ -102,7 +106,7 @@ $(BUILD)/$(1)/finish.inputs: $(BUILD)/$(1)/route.odb FORCE
 	@scripts/stamp.sh $$@ $$< $(call setup_files,$(1)) flow/finish.tcl flow/stage_report.tcl
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.inputs
-	$$(call run_openroad,$(1),cts)
+	$$(call run_openroad,$(1),$($(1)_CTS))
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.inputs
 	$$(call run_openroad,$(1),route)

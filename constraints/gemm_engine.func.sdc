@@ -58,8 +58,11 @@ if {[info exists ::SIGNOFF_MODE]} {
     set_max_delay $shift_period -ignore_clock_latency -from [get_ports {scan_en test_mode}]
     set_false_path -hold -from [get_ports {scan_en test_mode}]
 
-    # The reset pins reach the outputs combinationally only through the
-    # synchronizers' bypass, which test_mode opens in scan capture with the
-    # pins held still. Those port-to-port paths are not timed.
+    # The reset pins reach the registers and outputs past the synchronizers
+    # only through the bypass that test_mode opens in scan capture, where
+    # they change at the shift rate. They are bounded by the shift period,
+    # and the port-to-port paths, taken with the pins held still, are not
+    # timed.
+    set_max_delay $shift_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
     set_false_path -from [get_ports {rst_n presetn test_mode}] -to [all_outputs]
 }

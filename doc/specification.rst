@@ -61,7 +61,9 @@ output gates only ``act_ready``, ``wl_tready`` and ``res_tvalid``. The ports
 thereby fall in the first cycle of the reset without a path through the reset
 tree. The tile has no reset. Its registers hold
 data that the top overwrites before use, and its valid bits are flushed
-because the top drives every tile valid input low for the whole core reset.
+because the top drives every tile valid input low from the second cycle of
+the core reset to its end. The tile valids come straight from registers that
+the reset clears, with no gate behind the reset tree.
 The behaviour of each reset and its minimum length are given in the interface
 specification, section Clocks and resets.
 
@@ -165,7 +167,7 @@ up-projection then produces two outputs per cycle, each the accumulator lane
 plus the sum over the four ranks of the slot's up-projection weight times the
 requantized value. A token takes 16 cycles and four 256-bit beats of eight
 INT32 outputs. The up-projection runs in four stages after the launch of each
-cycle: m1 registers the macro's word with no logic after the macro, m2 forms
+cycle: m1 registers the half of the macro's word that the cycle uses, m2 forms
 the eight products, m3 sums them over the ranks, and m4 adds the accumulator
 lane and loads the beat. A beat takes a credit of the two-entry result queue
 when its last cycle launches, four cycles before it is pushed, so that two

@@ -58,19 +58,20 @@ set hold_buffers_per_input  5
 # logic goes with the registers it feeds.
 set band_registers {
     north  {u_front.u_loader.* col_wt_* u_vector_bus.north_*}
-    south  {u_back.* u_vector_bus.* vb_out_* res_* drain_* u_config.* apb_* shift_table* u_core_reset.*}
+    south  {u_back.* u_vector_bus.* vb_out_* res_* drain_* u_config.* apb_* shift_table*}
     west   {*}
 }
 
 # Registers placed by script. The bus's first stage stays in the north band
 # under the bus pins, its second above the accumulators at the foot of the
 # spine and its third beside the output pins. The pass control sits beside
-# the token pins, whose 375 ps budget leaves no room for a long wire.
+# the token pins, whose 375 ps budget leaves no room for a long wire, and
+# the core reset synchronizer, which gates act_ready and wl_tready, with it.
 set placed_registers {
     bus_entry     {u_vector_bus.north_*}
     bus_middle    {u_vector_bus.south_*}
     bus_exit      {vb_out_*}
-    pass_control  {u_front.u_pass_ctrl.* status_passes* job_tokens*}
+    pass_control  {u_front.u_pass_ctrl.* status_passes* job_tokens* u_core_reset.*}
 }
 
 # Macros by master and instance name

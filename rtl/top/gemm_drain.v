@@ -213,7 +213,7 @@ module gemm_drain (
     // -----------------------------------------------------------------------
 
     // Even phases read the word of four outputs, and odd phases use the
-    // same word from the register of stage m1. Writes wait from job_end to the
+    // word still on the macro's outputs. Writes wait from job_end to the
     // drain's last read, so that a drain uses the words written before it.
     wire [4:0]   up_slot = token_start ? next_slot : slot_current;
     wire         up_read = launch & ~phase[0];
@@ -234,15 +234,16 @@ module gemm_drain (
     // Read data and accumulator reads
     // -----------------------------------------------------------------------
 
-    // Stage m1 registers the macro's word straight from its outputs, with
-    // the token's ranks, on even phases. Odd phases use the same word.
+    // Stage m1 registers the half of the macro's word that the phase uses,
+    // with the token's ranks. Odd phases find the word of the previous
+    // phase's read still on the macro's outputs.
     reg          m1_valid;
     reg  [3:0]   m1_phase;
     reg  [5:0]   m1_token;
     reg          m1_last;
-    reg  [127:0] word;
-    reg  [31:0]  word_q;
-    wire         word_clk;
+    reg  [63:0]  up_pair;
+    reg  [31:0]  pair_q;
+    wire         pair_clk;
 
     always @(posedge clk) begin
         if (reset)
@@ -259,16 +260,16 @@ module gemm_drain (
         end
     end
 
-    clock_gate u_word_gate (
+    clock_gate u_pair_gate (
         .clk         (clk),
-        .enable      (m1_valid & ~m1_phase[0]),
+        .enable      (m1_valid),
         .test_enable (scan_en),
-        .gated_clk   (word_clk)
+        .gated_clk   (pair_clk)
     );
 
-    always @(posedge word_clk) begin
-        word   <= up_word;
-        word_q <= q_current;
+    always @(posedge pair_clk) begin
+        up_pair <= m1_phase[0] ? up_word[127:64] : up_word[63:0];
+        pair_q  <= q_current;
     end
 
     // Base lanes 2m and 2m+1 are one word of accumulator macro m
@@ -293,8 +294,6 @@ module gemm_drain (
     reg  [127:0] products;
     reg  [63:0]  base;
     wire         product_clk;
-
-    wire [63:0] up_pair = m2_phase[0] ? word[127:64] : word[63:0];
 
     always @(posedge clk) begin
         if (reset)
@@ -322,7 +321,7 @@ module gemm_drain (
 
     always @(posedge product_clk) begin
         for (p = 0; p < 8; p = p + 1)
-            products[16 * p +: 16] <= $signed(up_pair[8 * p +: 8]) * $signed(word_q[8 * (p % 4) +: 8]);
+            products[16 * p +: 16] <= $signed(up_pair[8 * p +: 8]) * $signed(pair_q[8 * (p % 4) +: 8]);
     end
 
     always @(posedge product_clk) begin

@@ -93,7 +93,7 @@ module gemm_feeder (
                     act_stage3[8 * k +: 8] <= act_stage2[8 * k +: 8];
             end
 
-            assign row_valid[k] = token_valid[k + 2] & ~reset;
+            assign row_valid[k] = token_valid[k + 2];
             assign row_bank[k]  = token_bank[k + 2];
         end
     endgenerate

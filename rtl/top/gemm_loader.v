@@ -112,7 +112,7 @@ module gemm_loader (
     assign head_last  = head[512];
     assign head_dest  = head[514:513];
     assign head_user  = head[522:515];
-    assign head_valid = (count != 2'd0) & ~reset;
+    assign head_valid = (count != 2'd0);
     assign head_set   = head_valid & ~head_dest[1];
     assign head_base  = head_set & ~head_dest[0];
     assign head_up    = head_valid & head_dest[1];
@@ -247,7 +247,7 @@ module gemm_loader (
                 data <= head_data[128 * c +: 128];
             end
 
-            assign col_wt_valid[c]             = valid & ~reset;
+            assign col_wt_valid[c]             = valid;
             assign col_wt_bank[c]              = bank;
             assign col_wt_hops[3 * c +: 3]     = hops;
             assign col_wt_data[128 * c +: 128] = data;
