@@ -65,4 +65,10 @@ if {[info exists ::SIGNOFF_MODE]} {
     # timed.
     set_max_delay $shift_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
     set_false_path -from [get_ports {rst_n presetn test_mode}] -to [all_outputs]
+
+    # The clock tree feeds the SRAMs about 100 ps ahead of the registers.
+    # Placement sees that offset as an ideal latency on their clock pins.
+    if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
+        set_clock_latency -100 [get_pins {*u_macro/clk *u_macro/rclk *u_macro/wclk}]
+    }
 }

@@ -146,11 +146,10 @@ column 3. Each has one 24-bit register that holds the even rank's sum for the
 one cycle until its partner arrives.
 
 The first pass of a job writes the sign-extended sum without a read. Later
-passes read, add modulo 2^32 and write back. The cycle after the read
-registers the macro's read data, through one gate that gives zero in the
-first pass, and the lane pair. The next cycle adds them and writes the sum, so
-that no stage holds both a macro access and an adder. L, the number of cycles
-from the read of an address to its write, is 2. A pass of L tokens or fewer could
+passes read, add modulo 2^32 in the cycle after the read and write the
+registered sum in the next. The SRAMs are clocked ahead of the registers
+(section 7.1), so that the read data leaves time for the adder. L, the number
+of cycles from the read of an address to its write, is 2. A pass of L tokens or fewer could
 therefore meet its successor's read on one address in one cycle, so the
 engine holds ``act_ready`` low after such a pass until its last write has
 landed.
@@ -388,8 +387,13 @@ is therefore given each tile pin's insertion from the tile's Liberty model.
 
 The SRAM clock pins are sinks of the register tree, never a separate macro
 tree. The tied ``rclk`` and ``wclk`` of each register file form one 50 fF
-sink, balanced with the registers it talks to. The macro's clock pin accepts
-at most 227 ps of slew.
+sink with a buffer of its own. That buffer takes its clock from the register
+tree at the point about 100 ps ahead of the registers' mean arrival. The
+SRAM's 240 ps of read access at SS then leaves a 32-bit adder's time in the
+accumulators' read cycle, and the SRAM inputs need no hold padding, since
+their 55 ps of hold is covered by the earlier edge. The writes, which come
+straight from registers, have several hundred picoseconds to spare. The
+macro's clock pin accepts at most 227 ps of slew.
 
 7.2 Power
 ---------

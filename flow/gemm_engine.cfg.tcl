@@ -30,8 +30,10 @@ if {[info exists ::env(TILE_STUB)]} {
     set synth_macro_libs [lrange $synth_macro_libs 0 1]
 }
 
+# ABC sees no SRAM access time, and the paths that leave an SRAM have about
+# 540 ps of the period for logic. Its delay target is set to that.
 set synth_vts         {LVT SLVT}
-set abc_delay_ps      600
+set abc_delay_ps      500
 
 # ---------------------------------------------------------------------------
 # Floorplan
@@ -105,6 +107,8 @@ set pin_twins {
 set pin_layer_horizontal  M4
 set pin_layer_vertical    M5
 set pin_length            0.240
+
+set clock_port            clk
 
 # ---------------------------------------------------------------------------
 # Power grid

@@ -37,31 +37,43 @@ module gemm_accum (
     // -----------------------------------------------------------------------
 
     // Stage k holds the token announced k cycles earlier. Column c reads at
-    // stage 19+c, registers the read data and its psum at stage 20+c, and
-    // adds and writes at stage 21+c.
+    // stage 19+c, adds its psum at stage 20+c and writes at stage 21+c.
     reg  [STAGES:1]     chain_valid;
-    reg  [STAGES:1]     chain_first;
-    reg  [6*STAGES-1:0] chain_index;
+    reg                 chain_busy;
+    reg                 entry_first;
+    reg  [5:0]          entry_index;
+    reg  [STAGES:2]     chain_first;
+    reg  [6*STAGES-1:6] chain_index;
 
     wire chain_clk;
 
     always @(posedge clk) begin
-        if (reset)
+        if (reset) begin
             chain_valid <= {STAGES{1'b0}};
-        else
+            chain_busy  <= 1'b0;
+        end else begin
             chain_valid <= {chain_valid[STAGES-1:1], tok_valid};
+            chain_busy  <= tok_valid | (|chain_valid[STAGES-2:1]);
+        end
+    end
+
+    // Stage 1 loads every cycle, so that the gate of the later stages takes
+    // its enable straight from a register, a cycle ahead.
+    always @(posedge clk) begin
+        entry_first <= tok_first;
+        entry_index <= tok_index;
     end
 
     clock_gate u_chain_gate (
         .clk         (clk),
-        .enable      (tok_valid | (|chain_valid[STAGES-1:1])),
+        .enable      (chain_busy),
         .test_enable (scan_en),
         .gated_clk   (chain_clk)
     );
 
     always @(posedge chain_clk) begin
-        chain_first <= {chain_first[STAGES-1:1], tok_first};
-        chain_index <= {chain_index[6*(STAGES-1)-1:0], tok_index};
+        chain_first <= {chain_first[STAGES-1:2], entry_first};
+        chain_index <= {chain_index[6*(STAGES-1)-1:6], entry_index};
     end
 
     // -----------------------------------------------------------------------
@@ -85,10 +97,10 @@ module gemm_accum (
             wire [5:0]  drain_address;
             wire [47:0] psum_pair;
             wire [63:0] read_data;
-            wire [63:0] sum;
-            wire        add_clk;
-            reg  [63:0] old_sum;
-            reg  [47:0] new_pair;
+            wire [31:0] low_old;
+            wire [31:0] high_old;
+            wire        sum_clk;
+            reg  [63:0] sum;
 
             // Lane pair and drain port
             if (m < BASE) begin : g_base
@@ -124,23 +136,21 @@ module gemm_accum (
                 .write_data    (sum)
             );
 
-            // Stage ADD registers the macro's read data, through one gate that
-            // gives zero in the job's first pass, and the lane pair.
-            clock_gate u_add_gate (
+            // Add stage
+            assign low_old  = read_data[31:0]  & {32{~chain_first[ADD]}};
+            assign high_old = read_data[63:32] & {32{~chain_first[ADD]}};
+
+            clock_gate u_sum_gate (
                 .clk         (clk),
                 .enable      (chain_valid[ADD]),
                 .test_enable (scan_en),
-                .gated_clk   (add_clk)
+                .gated_clk   (sum_clk)
             );
 
-            always @(posedge add_clk) begin
-                old_sum  <= chain_first[ADD] ? 64'd0 : read_data;
-                new_pair <= psum_pair;
+            always @(posedge sum_clk) begin
+                sum[31:0]  <= low_old  + {{8{psum_pair[23]}}, psum_pair[23:0]};
+                sum[63:32] <= high_old + {{8{psum_pair[47]}}, psum_pair[47:24]};
             end
-
-            // Stage WRITE adds and writes in one cycle
-            assign sum[31:0]  = old_sum[31:0]  + {{8{new_pair[23]}}, new_pair[23:0]};
-            assign sum[63:32] = old_sum[63:32] + {{8{new_pair[47]}}, new_pair[47:24]};
         end
     endgenerate
 
