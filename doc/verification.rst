@@ -261,22 +261,43 @@ The testbench does not cover the following, and each needs another check.
 8 Mutants
 =========
 
-The CI run on commit 3ab05a7 caught 27 of 30 mutants over the engine and 20
-of 20 in its control logic, and passed the tile's bars as well. The
-following survivors are open weaknesses of the testbench, each to be answered
-with a better test.
+In the mutants run on the working tree of 25 December 2026 (out folders
+``build/bench_survivors/engine_after`` and
+``build/bench_survivors/tile_after``), the testbench caught 26 of 30 mutants
+over the engine and 20 of 20 in its control logic. In the tile, whose mutants
+act in all 16 tile instances, it caught 28 of 30 and 17 of 20. Both levels
+meet their bars. The reset value of the result-queue credits no longer
+survives, because ``core_reset`` now stalls the sink through a reset and into
+the next drain.
 
-============================================ ===================================
+None of the survivors in the following table changes a value at the engine's
+ports in functional operation. The testbench sees only those ports, so none
+of its runs can catch them.
+
+============================================ =============================================
 Survivor                                     Why no run fails
-============================================ ===================================
-clock pin of a conveyor clock gate inverted  the gate's enable is stable around
-(``clock_gate.v``)                           both edges in every test
-reset value of the result-queue credits      two credits and one still behave
-(``gemm_result_queue.v``, bit 0)             alike at the tested back-pressure
-``valid_a`` of a tile conveyor stuck at 1    a beat with count 0 is written
-(``tile_conveyor.v``)                        again with the same data
-``hops_a[2]`` stuck at 1 in the forward      not reached by the conveyor beats
-test (``tile_conveyor.v``, tile level)       of the tests
-tile ``valid_q`` or ``valid1`` stuck at 1    an idle row only recomputes sums
-(``tile_row.v``, tile level)                 that no valid token uses
-============================================ ===================================
+============================================ =============================================
+clock pin of a conveyor bank clock gate      the bank register takes the same data half a
+inverted (``clock_gate.v``, stage B of       cycle early, and no token reads a bank in the
+``u_tile_r0c1``, and stage A at tile level)  cycle in which a write to it lands
+``valid_a`` of a tile conveyor stuck at 1    stage A writes or passes on its last beat
+(``tile_conveyor.v``, ``u_tile_r2c3``)       again in every cycle, with the same data and
+                                             bank, so no bank changes
+``test_mode`` stuck at 0 in the core reset   the fault acts only while ``test_mode`` is
+synchronizer (``reset_sync_ports.v``)        1, and the interface sets it to 0 in
+                                             functional operation, as the testbench does
+``~reset_n`` stuck at 1 in the APB reset     the fault likewise acts only while
+synchronizer (``reset_sync.v``)              ``test_mode`` is 1
+``hops_a[2]`` stuck at 1 in ``forward_a``    stage B also loads beats with count 0, but
+(``tile_conveyor.v``, tile level)            each value in stage B is used at the edge
+                                             after its load, before such a load can
+                                             replace it
+``hops_a[2] | hops_a[1]`` stuck at 1 in      a beat with count 1 leaves with count 7 and
+``wt_valid_out`` (``tile_conveyor.v``, tile  reaches no tile row, and a beat with count 0
+level)                                       sends stage B's last beat again to a row that
+                                             already holds it
+tile ``valid_q`` or ``valid1`` stuck at 1    an idle row reloads held operands and
+(``tile_row.v``, tile level)                 recomputes sums that no valid token uses. The
+                                             held Booth operands save power inside the
+                                             tile and are not visible at the ports
+============================================ =============================================

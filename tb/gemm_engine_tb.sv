@@ -300,6 +300,9 @@ module gemm_engine_tb;
 
     integer      results_seen;
     integer      last_result_edge;
+    integer      last_result_job;
+    integer      tready_low_edge;
+    integer      job_end_at [0:15];
     reg          result_pending;
     reg  [255:0] result_held_data;
     reg          result_held_last;
@@ -862,6 +865,7 @@ module gemm_engine_tb;
                 if (pass_final) begin
                     job_open = 1'b0;
                     job_end_edge = cycle;
+                    job_end_at[jobs_ended % 16] = cycle;
                     up_block_until = cycle + 16;
                     window_tokens = window_tokens + tokens_accepted - job_first_token;
                     window_cycles = window_cycles + cycle - job_first_edge + 1;
@@ -916,6 +920,7 @@ module gemm_engine_tb;
             expected_head = expected_tail;
             result_pending = 1'b0;
             last_result_edge = -1000;
+            last_result_job = -1;
             core_resets = core_resets + 1;
         end
     endtask
@@ -935,6 +940,7 @@ module gemm_engine_tb;
         reg match_late;
         integer job;
         integer k;
+        integer spacing;
 
         cycle = cycle + 1;
         act_fire    = act_valid && (act_ready === 1'b1);
@@ -1003,6 +1009,8 @@ module gemm_engine_tb;
                     report_error("res_tdata or res_tlast changed while res_tready was 0");
             end
         end
+        if (!res_tready)
+            tready_low_edge = cycle;
         result_pending   = (res_tvalid === 1'b1) && !res_tready;
         result_held_data = res_tdata;
         result_held_last = res_tlast;
@@ -1021,8 +1029,9 @@ module gemm_engine_tb;
         if (result_fire && checking) begin
             results_seen = results_seen + 1;
             checks_results = checks_results + 1;
-            if (cycle - last_result_edge < 4)
-                report_error($sformatf("result beats %0d cycles apart, expected 4 or more", cycle - last_result_edge));
+            spacing = cycle - last_result_edge;
+            if (spacing < 4)
+                report_error($sformatf("result beats %0d cycles apart, expected 4 or more", spacing));
             last_result_edge = cycle;
             if (expected_head == expected_tail) begin
                 report_error($sformatf("unexpected result beat %h", res_tdata));
@@ -1048,6 +1057,17 @@ module gemm_engine_tb;
                     report_error($sformatf("job %0d token %0d: res_tlast %b, expected %b",
                                            expected_job[expected_head], expected_token[expected_head],
                                            res_tlast, expected_last[expected_head]));
+
+                // Drain rate with res_tready held at 1 since the job's last token
+                if (expected_job[expected_head] == last_result_job
+                    && tready_low_edge < job_end_at[last_result_job % 16]) begin
+                    checks_handshake = checks_handshake + 1;
+                    if (spacing != 4)
+                        report_error($sformatf("job %0d token %0d: beat %0d cycles after the previous one with res_tready held at 1, expected 4",
+                                               expected_job[expected_head], expected_token[expected_head], spacing));
+                end
+                last_result_job = expected_job[expected_head];
+
                 if (case_mode) begin
                     checks_model = checks_model + 1;
                     if (case_result[case_result_index][259] !== 1'b1)
@@ -1879,6 +1899,11 @@ module gemm_engine_tb;
             apb_write(ADDR_SHIFT + 4*slot, 2 + slot % 7);
             apb_read_check(ADDR_SHIFT + 4*slot, 2 + slot % 7);
             push_pass(2, 1'b1, 1'b1, pool, 0);
+            if (sink_mode == 2) begin
+                wait_jobs_ended(jobs_ended + 1, 1000);
+                wait_cycles(80);
+                sink_mode = 0;
+            end
             wait_idle(1500);
         end
     endtask
@@ -1909,7 +1934,10 @@ module gemm_engine_tb;
                 cut_and_verify(slot, offset);
             end
 
-            // Cut in each cycle of a token's four-beat drain
+            // Cut in each cycle of a token's four-beat drain. In odd cycles the
+            // sink also stalls from the cut until well into the next drain, so
+            // that a reset ending with res_tready at 0 must still leave the
+            // result queue two entries deep.
             for (offset = 0; offset < 20; offset = offset + 1) begin
                 slot = (offset * 5 + 3) % 32;
                 pool = 32'd1 << slot;
@@ -1920,6 +1948,8 @@ module gemm_engine_tb;
                 start = results_seen;
                 wait_results_seen(start + 4, 1000);
                 wait_cycles(offset);
+                if (offset % 2 == 1)
+                    sink_mode = 2;
                 cut_and_verify(slot, offset + 1);
             end
         end
@@ -2490,6 +2520,8 @@ module gemm_engine_tb;
         beats_accepted = 0;
         up_beats_accepted = 0;
         results_seen = 0;
+        last_result_job = -1;
+        tready_low_edge = 0;
         results_at_job_end = 0;
         expected_head = 0;
         expected_tail = 0;
