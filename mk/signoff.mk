@@ -13,3 +13,72 @@ signoff-tile: $(BUILD)/gemm_tile/final.gds $(BUILD)/gemm_tile/views/gemm_tile.le
 
 signoff-engine: $(BUILD)/gemm_engine/final.gds
 	signoff run signoff/gemm_engine.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/gemm_engine
+
+# ---------------------------------------------------------------------------
+# Scan shift
+# ---------------------------------------------------------------------------
+
+# Shift simulation of each level's final netlist against its traced chains
+.PHONY: check-scan-shift-tile check-scan-shift-engine check-scan-shift-tile-bad check-scan-shift-engine-bad
+
+check-scan-shift-tile: $(BUILD)/gemm_tile/final.odb
+	BUILD=$(BUILD) scripts/scan_shift.sh tile
+
+check-scan-shift-engine: $(BUILD)/gemm_engine/final.odb
+	BUILD=$(BUILD) scripts/scan_shift.sh engine
+
+# The bad case feeds one scan flop from the wrong net. The check must fail
+# a chain on it, and these targets fail if it does not.
+check-scan-shift-tile-bad: $(BUILD)/gemm_tile/final.odb
+	@BUILD=$(BUILD) CHECK_CASE=tests/cases/scan_shift_bad.tcl scripts/scan_shift.sh tile || true
+	@grep -q "^chain .*FAIL" $(BUILD)/scan_shift/tile/bad/result.txt \
+	    || { echo "check-scan-shift-tile-bad: no chain failed"; exit 1; }
+	@echo "check-scan-shift-tile-bad: failed as expected"
+
+check-scan-shift-engine-bad: $(BUILD)/gemm_engine/final.odb
+	@BUILD=$(BUILD) CHECK_CASE=tests/cases/scan_shift_bad.tcl scripts/scan_shift.sh engine || true
+	@grep -q "^chain .*FAIL" $(BUILD)/scan_shift/engine/bad/result.txt \
+	    || { echo "check-scan-shift-engine-bad: no chain failed"; exit 1; }
+	@echo "check-scan-shift-engine-bad: failed as expected"
+
+# ---------------------------------------------------------------------------
+# Flat timing and engine clock
+# ---------------------------------------------------------------------------
+
+# The tile views against the flat array at SS, TT and FF, one sta session
+# a corner, and the clock insertion and skew of the engine and the tile
+FLAT_TIMING_INPUTS := $(BUILD)/gemm_engine/final.odb $(BUILD)/gemm_tile/views/gemm_tile.lef \
+                      $(BUILD)/gemm_tile/views/gemm_tile_SS.lib
+
+.PHONY: check-flat-timing check-flat-timing-bad check-engine-clock check-engine-clock-bad
+
+check-flat-timing: $(FLAT_TIMING_INPUTS)
+	BUILD=$(BUILD) scripts/flat_timing.sh --check timing --out $(BUILD)/flat_timing/timing
+
+check-engine-clock: $(FLAT_TIMING_INPUTS)
+	BUILD=$(BUILD) scripts/flat_timing.sh --check clock --out $(BUILD)/flat_timing/clock
+
+# The bad view makes act_out[0] 30 ps late. The check must fail on that pin
+# at every corner, and this target fails if it does not.
+check-flat-timing-bad: $(FLAT_TIMING_INPUTS)
+	@mkdir -p $(BUILD)/flat_timing
+	@BUILD=$(BUILD) scripts/flat_timing.sh --check timing --liberty-edit tests/cases/flat_timing_bad.awk \
+	    --out $(BUILD)/flat_timing/timing_bad > $(BUILD)/flat_timing/timing_bad.log 2>&1 \
+	    && { echo "check-flat-timing-bad: the check passed a bad view"; exit 1; } || true
+	@for corner in SS TT FF; do \
+	    awk '$$1 ~ /\/act_out\[0\]$$/ && $$5 < -10 { found = 1 } END { exit !found }' \
+	        $(BUILD)/flat_timing/timing_bad/$$corner/pins.txt \
+	        || { echo "check-flat-timing-bad: act_out[0] passed at $$corner"; exit 1; }; \
+	done
+	@echo "check-flat-timing-bad: failed as expected"
+
+# The bad SPEF detours one leaf clock net of the tile. The clock report must
+# fail on it, and this target fails if it does not.
+check-engine-clock-bad: $(FLAT_TIMING_INPUTS)
+	@mkdir -p $(BUILD)/flat_timing
+	@BUILD=$(BUILD) scripts/flat_timing.sh --check clock --spef-edit tests/cases/clock_report_bad.awk \
+	    --out $(BUILD)/flat_timing/clock_bad > $(BUILD)/flat_timing/clock_bad.log 2>&1 \
+	    && { echo "check-engine-clock-bad: the report passed a bad tree"; exit 1; } || true
+	@grep -q "^tile .*FAIL" $(BUILD)/flat_timing/clock_bad/SS/clock.txt \
+	    || { echo "check-engine-clock-bad: the tile's tree passed"; exit 1; }
+	@echo "check-engine-clock-bad: failed as expected"
