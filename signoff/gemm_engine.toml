@@ -111,3 +111,36 @@ lef    = "build/gemm_tile/views/gemm_tile.lef"
 gds    = "build/gemm_tile/final.gds"
 lib    = { slow = "build/gemm_tile/views/gemm_tile_SS.lib", typical = "build/gemm_tile/views/gemm_tile_TT.lib", fast = "build/gemm_tile/views/gemm_tile_FF.lib" }
 report = "build/signoff/gemm_tile/report.json"
+
+# ---------------------------------------------------------------------------
+# Clock domain crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.u_sync.first_stage"]
+modes  = ["func"]
+reason = "core reset pin into its two-stage synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_config.u_apb_reset.u_sync.first_stage"]
+modes  = ["func"]
+reason = "APB reset pin into its two-stage synchronizer on pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config.request_toggle", "u_config.acknowledge_toggle", "u_config.apb_reset_state", "u_config.core_reset_state"]
+reason = "the bridge's request and acknowledge toggles and each domain's reset state, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config.request_address", "u_config.request_write", "u_config.request_write_data"]
+reason = "held in pclk registers from the request toggle to the acknowledge, and loaded on clk when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config.response_data", "u_config.response_error"]
+reason = "held in clk registers from the acknowledge to the next request, and loaded on pclk when the synchronized acknowledge matches the request"
