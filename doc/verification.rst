@@ -261,12 +261,13 @@ The testbench does not cover the following, and each needs another check.
 8 Mutants
 =========
 
-In the mutants run on the working tree of 25 December 2026 (out folders
-``build/bench_survivors/engine_after`` and
-``build/bench_survivors/tile_after``), the testbench caught 26 of 30 mutants
-over the engine and 20 of 20 in its control logic. In the tile, whose mutants
-act in all 16 tile instances, it caught 28 of 30 and 17 of 20. Both levels
-meet their bars. The reset value of the result-queue credits no longer
+In the mutants run of the engine on commit a7cbe71 with the present
+testbench (out folder ``build/signoff-mut``), the testbench caught 26 of 30
+mutants over the engine and 20 of 20 in its control logic, the same four
+survivors as in the run on the working tree before that commit. In the tile,
+whose mutants act in all 16 tile instances, the run on that earlier working
+tree (``build/bench_survivors/tile_after``) caught 28 of 30 and 17 of 20.
+Both levels meet their bars. The reset value of the result-queue credits no longer
 survives, because ``core_reset`` now stalls the sink through a reset and into
 the next drain.
 

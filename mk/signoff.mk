@@ -58,17 +58,17 @@ check-flat-timing: $(FLAT_TIMING_INPUTS)
 check-engine-clock: $(FLAT_TIMING_INPUTS)
 	BUILD=$(BUILD) scripts/flat_timing.sh --check clock --out $(BUILD)/flat_timing/clock
 
-# The bad view makes act_out[0] 30 ps late. The check must fail on that pin
-# at every corner, and this target fails if it does not.
+# The bad view makes act_out[0] 30 ps late. The check must fail with its
+# largest setup or hold difference at that pin at every corner, and this
+# target fails if it does not.
 check-flat-timing-bad: $(FLAT_TIMING_INPUTS)
 	@mkdir -p $(BUILD)/flat_timing
 	@BUILD=$(BUILD) scripts/flat_timing.sh --check timing --liberty-edit tests/cases/flat_timing_bad.awk \
 	    --out $(BUILD)/flat_timing/timing_bad > $(BUILD)/flat_timing/timing_bad.log 2>&1 \
 	    && { echo "check-flat-timing-bad: the check passed a bad view"; exit 1; } || true
 	@for corner in SS TT FF; do \
-	    awk '$$1 ~ /\/act_out\[0\]$$/ && $$5 < -10 { found = 1 } END { exit !found }' \
-	        $(BUILD)/flat_timing/timing_bad/$$corner/pins.txt \
-	        || { echo "check-flat-timing-bad: act_out[0] passed at $$corner"; exit 1; }; \
+	    grep -q "^\(setup\|hold\)_difference .*/act_out\[0\]$$" $(BUILD)/flat_timing/timing_bad/$$corner/summary.txt \
+	        || { echo "check-flat-timing-bad: act_out[0] is not the worst pin at $$corner"; exit 1; }; \
 	done
 	@echo "check-flat-timing-bad: failed as expected"
 
