@@ -46,9 +46,12 @@ gemm_engine_MACRO_LEFS   := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.l
 gemm_engine_MACRO_GDS    := $(BUILD)/gemm_tile/views/gemm_tile.gds
 gemm_engine_EMPTY_CELLS  := fake.*
 
-# Clock tree script of each level
-gemm_tile_CTS    := cts
-gemm_engine_CTS  := engine_cts
+# Clock tree and routing scripts of each level, and the scripts they source
+gemm_tile_CTS      := cts
+gemm_engine_CTS    := engine_cts
+gemm_tile_ROUTE    := route
+gemm_engine_ROUTE  := engine_route
+gemm_engine_ROUTE_SOURCED := flow/route.tcl
 
 setup_files = flow/setup.tcl flow/$(1).cfg.tcl $(wildcard constraints/$(1).*.sdc)
 
@@ -100,7 +103,7 @@ $(BUILD)/$(1)/cts.inputs: $(BUILD)/$(1)/place.odb FORCE
 	@scripts/stamp.sh $$@ $$< $(call setup_files,$(1)) flow/$($(1)_CTS).tcl flow/stage_report.tcl
 
 $(BUILD)/$(1)/route.inputs: $(BUILD)/$(1)/cts.odb FORCE
-	@scripts/stamp.sh $$@ $$< $(call setup_files,$(1)) flow/route.tcl flow/stage_report.tcl
+	@scripts/stamp.sh $$@ $$< $(call setup_files,$(1)) flow/$($(1)_ROUTE).tcl flow/stage_report.tcl $($(1)_ROUTE_SOURCED)
 
 $(BUILD)/$(1)/finish.inputs: $(BUILD)/$(1)/route.odb FORCE
 	@scripts/stamp.sh $$@ $$< $(call setup_files,$(1)) flow/finish.tcl flow/stage_report.tcl
@@ -109,7 +112,7 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.inputs
 	$$(call run_openroad,$(1),$($(1)_CTS))
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.inputs
-	$$(call run_openroad,$(1),route)
+	$$(call run_openroad,$(1),$($(1)_ROUTE))
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/finish.inputs
 	$$(call run_openroad,$(1),finish)

@@ -59,7 +59,7 @@ proc group_by_place {members size} {
     return $groups
 }
 
-set enable_root [[[[[$block findBTerm $scan_enable_port] getNet] getITerms] 0] getInst]
+set enable_root [[lindex [[[$block findBTerm $scan_enable_port] getNet] getITerms] 0] getInst]
 set enable_net [[$enable_root findITerm Y] getNet]
 set enable_loads {}
 set chain_buffers {}
@@ -176,9 +176,10 @@ proc arrival {pin} {
     return [expr {1e12 * [dict get [::clock_arrival::at_vertex $vertex $edge] clk SS]}]
 }
 
+# Arrivals are taken without wire parasitics, since the netlist edits
+# below would leave estimated ones inconsistent.
 set ::clock_tree_built 1
 read_sdc constraints/$design.$mode.sdc
-estimate_parasitics -placement
 
 set register_times {}
 dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
@@ -204,15 +205,18 @@ foreach inst [$block getInsts] {
 }
 
 # Each SRAM gets a buffer of its own beside its clock pins, fed from the
-# tap nearest the SRAM in place and in time. The target is 100 ps ahead of
-# the registers' mean, less about 40 ps for the SRAM's own buffer, and
-# each micrometre away counts as half a picosecond.
-set sram_lead     100.0
+# tap whose predicted arrival at the SRAM lies nearest to 120 ps ahead of
+# the registers' mean. The prediction adds 40 ps for the SRAM's buffer and
+# 0.6 ps for each micrometre of branch, wire and repeaters together, and
+# taps more than 60 um away are passed over.
+set sram_lead     120.0
 set sram_buffer   40.0
-set sram_target   [expr {$register_mean - $sram_lead - $sram_buffer}]
-set sram_buffer_master [$db findMaster BUFx6f_ASAP7_75t_L]
+set sram_wire     0.6
+set sram_reach    60.0
+set sram_target   [expr {$register_mean - $sram_lead}]
+set sram_buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set sram_count 0
-puts [format "register mean arrival %.1f ps, SRAM tap target %.1f ps, %d taps" $register_mean $sram_target [llength $taps]]
+puts [format "register mean arrival %.1f ps, SRAM target %.1f ps, %d taps" $register_mean $sram_target [llength $taps]]
 dict for {sram pins} $sram_clock_pins {
     lassign [[lindex $pins 0] getAvgXY] found x y
 
@@ -221,7 +225,10 @@ dict for {sram pins} $sram_clock_pins {
     foreach tap $taps {
         lassign $tap net tap_x tap_y time
         set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-        set cost [expr {abs($time - $sram_target) + 0.5 * $distance}]
+        if {$distance > $sram_reach && $best ne ""} {
+            continue
+        }
+        set cost [expr {abs($time + $sram_buffer + $sram_wire * $distance - $sram_target)}]
         if {$best eq "" || $cost < $best_cost} {
             set best $tap
             set best_cost $cost
@@ -262,11 +269,14 @@ report_stage tree
 
 repair_timing -setup -setup_margin 0 -repair_tns 100
 report_stage setup
+write_db $build/cts_setup.odb
 
 # HB delay cells serve hold alone, each in place of two or three buffers.
-# Hold keeps 10 ps beyond sign-off's for the placement estimate.
+# Hold keeps 10 ps beyond sign-off's for the placement estimate. The
+# buffers are capped at a tenth of the instances, since more do not fit
+# the bands.
 unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 set_dont_use [get_lib_cells HB*]
 report_stage hold
 
@@ -277,7 +287,7 @@ report_stage legalized
 
 repair_timing -setup -setup_margin 0 -repair_tns 100
 unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 set_dont_use [get_lib_cells HB*]
 
 detailed_placement
