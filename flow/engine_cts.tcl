@@ -274,9 +274,9 @@ write_db $build/cts_setup.odb
 # HB delay cells serve hold alone, each in place of two or three buffers.
 # Hold keeps 10 ps beyond sign-off's for the placement estimate. The
 # buffers are capped at a tenth of the instances, since more do not fit
-# the bands.
+# the bands, and the repair stops there with an error that is caught.
 unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10}
 set_dont_use [get_lib_cells HB*]
 report_stage hold
 
@@ -287,7 +287,7 @@ report_stage legalized
 
 repair_timing -setup -setup_margin 0 -repair_tns 100
 unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 5}
 set_dont_use [get_lib_cells HB*]
 
 detailed_placement
