@@ -169,26 +169,8 @@ proc free_running {net} {
     return 1
 }
 
-# Arrival at the slow corner, midway between early and late
-proc arrival {pin} {
-    set vertex [lindex [[get_pins $pin] vertices] 0]
-    set edge [expr {[llength [::clock_arrival::edges $vertex rise max]] ? "rise" : "fall"}]
-    return [expr {1e12 * [dict get [::clock_arrival::at_vertex $vertex $edge] clk SS]}]
-}
-
-# Arrivals are taken without wire parasitics, since the netlist edits
-# below would leave estimated ones inconsistent.
-set ::clock_tree_built 1
-read_sdc constraints/$design.$mode.sdc
-
-set register_times {}
-dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    lappend register_times [expr {1e12 * [dict get $corners SS]}]
-}
-set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
-
-# Taps are the outputs of free-running clock buffers
-set taps {}
+# Leaves are free-running clock buffers that drive registers and no tile
+set leaves {}
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} {
         continue
@@ -197,44 +179,42 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![free_running $net]} {
         continue
     }
-    if {[catch {arrival [$inst getName]/Y} time]} {
-        continue
+    set registers 0
+    set tiles 0
+    foreach load [$net getITerms] {
+        set master [[$load getInst] getMaster]
+        if {[$master getName] eq $tile_master} {
+            incr tiles
+        } elseif {[$master isSequential]} {
+            incr registers
+        }
     }
-    lassign [$inst getLocation] x y
-    lappend taps [list $net $x $y $time]
+    if {$registers > 0 && $tiles == 0} {
+        lassign [$inst getLocation] x y
+        lappend leaves [list $inst $x $y]
+    }
 }
 
 # Each SRAM gets a buffer of its own beside its clock pins, fed from the
-# tap whose predicted arrival at the SRAM lies nearest to 120 ps ahead of
-# the registers' mean. The prediction adds 40 ps for the SRAM's buffer and
-# 0.6 ps for each micrometre of branch, wire and repeaters together, and
-# taps more than 60 um away are passed over.
-set sram_lead     120.0
-set sram_buffer   40.0
-set sram_wire     0.6
-set sram_reach    60.0
-set sram_target   [expr {$register_mean - $sram_lead}]
+# net that feeds the nearest register leaf. Its pins then sit one buffer
+# below that net, as the registers do, and load no leaf.
 set sram_buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set sram_count 0
-puts [format "register mean arrival %.1f ps, SRAM target %.1f ps, %d taps" $register_mean $sram_target [llength $taps]]
+puts "register leaves: [llength $leaves]"
 dict for {sram pins} $sram_clock_pins {
     lassign [[lindex $pins 0] getAvgXY] found x y
 
     set best ""
-    set best_cost 0
-    foreach tap $taps {
-        lassign $tap net tap_x tap_y time
-        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-        if {$distance > $sram_reach && $best ne ""} {
-            continue
-        }
-        set cost [expr {abs($time + $sram_buffer + $sram_wire * $distance - $sram_target)}]
-        if {$best eq "" || $cost < $best_cost} {
-            set best $tap
-            set best_cost $cost
+    set best_distance 0
+    foreach leaf $leaves {
+        lassign $leaf leaf_inst leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf_inst
+            set best_distance $distance
         }
     }
-    lassign $best feed tap_x tap_y time
+    set feed [[$best findITerm A] getNet]
 
     set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$sram_count]
     set net [odb::dbNet_create $block sram_clock_net_$sram_count]
@@ -246,14 +226,15 @@ dict for {sram pins} $sram_clock_pins {
     foreach iterm $pins {
         $iterm connect $net
     }
-    puts [format "%-44s %d pins from %-30s at %6.1f ps, %6.1f um away" [$sram getName] [llength $pins] \
-        [$feed getName] $time [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]]
+    puts [format "%-44s %d pins from %-30s %6.1f um away" [$sram getName] [llength $pins] \
+        [$feed getName] [expr {$best_distance / double($dbu)}]]
     incr sram_count
 }
 global_connect
 write_db $build/cts_tree.odb
 
 # Port budgets count from the registers' mean arrival once the tree exists.
+set ::clock_tree_built 1
 read_sdc constraints/$design.$mode.sdc
 sta::set_gated_clk_checks_enabled 1
 
@@ -273,10 +254,10 @@ write_db $build/cts_setup.odb
 
 # HB delay cells serve hold alone, each in place of two or three buffers.
 # Hold keeps 10 ps beyond sign-off's for the placement estimate. The
-# buffers are capped at a tenth of the instances, since more do not fit
+# buffers are capped at 6% of the instances, since more do not fit
 # the bands, and the repair stops there with an error that is caught.
 unset_dont_use [get_lib_cells HB*]
-catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10}
+catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 6}
 set_dont_use [get_lib_cells HB*]
 report_stage hold
 

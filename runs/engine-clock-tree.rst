@@ -1,0 +1,64 @@
+.. ---------------------------------------------------------------------------
+.. engine-clock-tree.rst : runs C01 to C05, engine clock trees
+.. ---------------------------------------------------------------------------
+
+=======================================
+C01 to C05: engine clock trees
+=======================================
+
+1 Placement E06
+===============
+
+E06 placed the engine after the accumulator had gone back to a registered sum
+after the read (commit a7cbe71), with the SRAM clock pins given an ideal
+latency of -100 ps and the ABC target at 500 ps. Placement ended at
+-6.4 ps WNS and -43.6 ps TNS at SS, with 42,028 cells in the top, 7,826
+flip-flops and 18.0% SLVT.
+
+2 Clock tree runs
+=================
+
+All runs use ``flow/engine_cts.tcl``. The stock tree builder treats the 16
+tiles as macro sinks with the insertion of the tile's Liberty view and
+balances the registers to the tiles' flops. The SRAM clock pins are held out
+of the build and get a buffer of their own afterwards.
+
+====== ============================================ ========================================
+Run    Change                                       Result
+====== ============================================ ========================================
+C01    SRAMs on the nearest register leaf, E05      tree done, WNS -128.4 ps, TNS -7,496 ps
+       placement (sum added after a registered      at SS. Register latency 497 to 632 ps,
+       read)                                        tile pins 321 to 389 ps. About 7,850
+                                                    hold buffers, some inside the adders
+                                                    before the SRAM write data.
+C02    SRAM taps chosen by arrival, 100 ps ahead,   SRAMs came out only 10 to 70 ps ahead.
+       arrivals without wires, scan-enable tree,    Sum paths from the SRAM read -113 ps.
+       E06 placement                                Hold repair added 14,400 buffers and
+                                                    legalization failed (DPL-0036).
+C03    prediction of buffer and wire delay          SRAM taps up to 300 um away. Same
+                                                    legalization failure. Worst path from
+                                                    the gated chain branch, 117 ps late,
+                                                    through the first-pass mask and the
+                                                    adder, -122 ps.
+C04    hold repair capped at 10% of instances,      stopped at the cap with RSZ-0060
+       taps within 60 um                            before the legalization
+C05    the cap's stop caught                        see section 3
+====== ============================================ ========================================
+
+The analyses between the runs read the saved tree databases in a session of
+their own at SS. They showed three causes that the stock tree leaves:
+
+* the gated branches are balanced coarsely, so that the accumulators' chain
+  registers sit about 100 ps after the sum registers that their first-pass
+  mask feeds, and the 32-bit adder behind the mask, which ABC maps as a
+  carry chain of about 19 gates, misses by about 100 ps,
+* the tile clock pins spread over 64 ps, against 20 ps planned between
+  neighbours, so that partial sums between tile rows miss setup by 50 ps and
+  more, and
+* the port registers sit up to 100 ps after the registers' mean arrival,
+  which costs hold at the input ports and breaks the sign-off rule for
+  registers on port paths.
+
+The planned fixes are the scripted tile drops of the specification, section
+7.1, and a balanced tree of the gated branches. Neither was made in this
+session.
