@@ -48,8 +48,8 @@ covers it, where bench runs are named by their ``+test`` value.
      - The tile's insertion is planned at 250 ps and the engine tree at
        300 ps. The top's registers are balanced to the tile flops, with each
        tile pin's insertion taken from the tile's Liberty model.
-     - ``scripts/flat_timing`` at SS and FF with OCV,
-       ``scripts/clock_report`` for every port register, sign-off timing of
+     - ``scripts/flat_timing.sh`` at SS and FF with OCV,
+       ``scripts/clock_report.tcl`` for every port register, sign-off timing of
        ``gemm_engine``
    * - R4
      - A spine 40 um wide breaks the rule of plain channels of at most 10 um
@@ -59,7 +59,7 @@ covers it, where bench runs are named by their ``+test`` value.
        buffers only. The bus runs on M5 in it and on M7 over the adjoining
        tile edges, with stage 1 in the north band and stages 2 and 3 in the
        south band. The up-projection macro moves to the west column.
-     - ``scripts/check_floorplan`` (every gap between tile instances),
+     - ``scripts/check_floorplan.tcl`` (every gap between tile instances),
        sign-off timing of ``gemm_engine`` (slack and slew on the bus)
    * - R5
      - The up-projection macro has one port. A beat during a drain either
@@ -109,7 +109,7 @@ covers it, where bench runs are named by their ``+test`` value.
      - The tile is planned at 66 to 75 um a side and the engine at about 320
        by 350 um. The first synthesis sets both.
      - cell area of the first synthesis against 60% (``runs/``),
-       ``scripts/check_floorplan``, ``scripts/clock_report`` at SS with OCV
+       ``scripts/check_floorplan.tcl``, ``scripts/clock_report.tcl`` at SS with OCV
    * - R10
      - SRAM clock pins connected after clock tree synthesis add about
        1,300 fF that the tree was not sized for. Leaf delay rises from 54 to
@@ -119,7 +119,7 @@ covers it, where bench runs are named by their ``+test`` value.
      - The SRAM clock pins are sinks of the register tree, one 50 fF sink per
        register file, balanced with the registers it talks to. The hold
        padding is counted in the top's cell estimate.
-     - ``scripts/clock_report`` (latency and slew at every macro clock pin at
+     - ``scripts/clock_report.tcl`` (latency and slew at every macro clock pin at
        SS and FF, after clock tree synthesis and after routing), sign-off
        timing of ``gemm_engine`` (hold at FF on the SRAM inputs)
    * - R11
@@ -127,7 +127,7 @@ covers it, where bench runs are named by their ``+test`` value.
        scan chains, giving 664 instead of 4 x (169 + K).
      - low
      - The count is corrected to 692 with K = 4 chains per tile.
-     - ``scripts/check_floorplan`` (nets that cross the spine)
+     - ``scripts/check_floorplan.tcl`` (nets that cross the spine)
    * - S1
      - Tile rows 1 and 2 are fed from opposite bands, so their clock branches
        meet only at the root. With 5% OCV on branches of about 300 ps and
@@ -138,4 +138,4 @@ covers it, where bench runs are named by their ``+test`` value.
      - The tile's north input minimum delays carry a 50 ps allowance at every
        corner, and the tile pads those paths inside.
      - sign-off timing of ``gemm_tile`` (hold at FF with these constraints),
-       ``scripts/flat_timing`` on the assembled array
+       ``scripts/flat_timing.sh`` on the assembled array

@@ -147,8 +147,9 @@ one cycle until its partner arrives.
 
 The first pass of a job writes the sign-extended sum without a read. Later
 passes read, add modulo 2^32 in the cycle after the read and write the
-registered sum in the next. The SRAMs are clocked ahead of the registers
-(section 7.1), so that the read data leaves time for the adder. L, the number
+registered sum in the next. The read cycle holds the SRAM access and the
+adder, and needs the SRAMs clocked about 100 ps ahead of the registers
+(section 7.1). L, the number
 of cycles from the read of an address to its write, is 2. A pass of L tokens or fewer could
 therefore meet its successor's read on one address in one cycle, so the
 engine holds ``act_ready`` low after such a pass until its last write has
@@ -387,13 +388,13 @@ is therefore given each tile pin's insertion from the tile's Liberty model.
 
 The SRAM clock pins are sinks of the register tree, never a separate macro
 tree. The tied ``rclk`` and ``wclk`` of each register file form one 50 fF
-sink with a buffer of its own. That buffer takes its clock from the register
-tree at the point about 100 ps ahead of the registers' mean arrival. The
-SRAM's 240 ps of read access at SS then leaves a 32-bit adder's time in the
-accumulators' read cycle, and the SRAM inputs need no hold padding, since
-their 55 ps of hold is covered by the earlier edge. The writes, which come
-straight from registers, have several hundred picoseconds to spare. The
-macro's clock pin accepts at most 227 ps of slew.
+sink with a buffer of its own. That buffer is to take its clock from the
+register tree at a point about 100 ps ahead of the registers' mean arrival.
+The SRAM's 240 ps of read access at SS then leaves a 32-bit adder's time in
+the accumulators' read cycle, and the earlier edge covers most of the SRAM
+inputs' 55 ps of hold. The writes, which come straight from registers, have
+several hundred picoseconds to spare. The macro's clock pin accepts at most
+227 ps of slew.
 
 7.2 Power
 ---------
@@ -545,16 +546,23 @@ specification's limits. The engine is built and signed off from the tile's
 abstract and its three Liberty models. The project's own scripts cover the
 targets that the command does not measure:
 
-* a scan shift simulation through every chain,
+* a scan shift simulation through every chain (``scripts/scan_shift.sh``),
 * a four-state reset simulation (Icarus, ``tb/reset_x_tb.v``) in which no
   control output is unknown after reset,
 * flat timing of the assembled array across the hierarchy, against the tile
-  models (``scripts/flat_timing``),
+  models (``scripts/flat_timing.sh``),
 * clock insertion, skew and clock-pin slew at every level
-  (``scripts/clock_report``),
+  (``scripts/clock_report.tcl``, run by ``scripts/flat_timing.sh``),
 * utilization, pin sides, macro orientation, channel widths and the spine
-  crossing (``scripts/check_floorplan``),
-* the Vt mix of each level.
+  crossing (``scripts/check_floorplan.tcl``),
+* the Vt mix of each level, in each stage's report.
+
+9.1 RTL freeze
+--------------
+
+The RTL is frozen at commit a7cbe71. A later change to ``rtl/`` needs a
+reason from a sign-off report, a review finding or a failing test, and names
+it in its commit message.
 
 Every size figure in this specification is planned until the first synthesis
 and placement, and the measured figures are kept in ``runs/``. The faults

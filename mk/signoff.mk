@@ -6,7 +6,8 @@
 
 # The tile is signed off first, because the engine is built from its views
 # and its sign-off reads the tile's report.
-signoff: signoff-tile signoff-engine check-reset-x check-floorplan engine-check-floorplan
+signoff: signoff-tile signoff-engine check-reset-x check-floorplan engine-check-floorplan \
+         check-scan-shift-tile check-scan-shift-engine check-flat-timing check-engine-clock
 
 signoff-tile: $(BUILD)/gemm_tile/final.gds $(BUILD)/gemm_tile/views/gemm_tile.lef
 	signoff run signoff/gemm_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/gemm_tile

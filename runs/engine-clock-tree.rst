@@ -42,7 +42,8 @@ C03    prediction of buffer and wire delay          SRAM taps up to 300 um away.
                                                     adder, -122 ps.
 C04    hold repair capped at 10% of instances,      stopped at the cap with RSZ-0060
        taps within 60 um                            before the legalization
-C05    the cap's stop caught                        see section 3
+C05    the cap's stop caught, SRAM buffers fed      tree done, legalized, 64,541 cells.
+       beside the nearest register leaf, cap 6%     See section 3.
 ====== ============================================ ========================================
 
 The analyses between the runs read the saved tree databases in a session of
@@ -62,3 +63,20 @@ their own at SS. They showed three causes that the stock tree leaves:
 The planned fixes are the scripted tile drops of the specification, section
 7.1, and a balanced tree of the gated branches. Neither was made in this
 session.
+
+3 Run C05
+=========
+
+C05 (commit 12cafa3) is the tree that the engine was routed with. Read at SS
+in a session of its own with placement parasitics, it misses setup by up to
+927 ps on the accumulator sums and hold by up to 121 ps at the accumulator
+SRAMs' write data. The SRAM buffers drive their branch in about 105 ps, so
+the SRAMs are clocked up to 160 ps after the gated sum registers that feed
+them, and the capped hold repair left those inputs short and put its delay
+cells into the shared nets of the read adders. The stage report gives clock
+arrivals from 342 ps (tile pins) to 629 ps (registers) at SS, against 595 ps
+allowed, and 243 ps of clock slew. The scan shift simulation passes on this database, all
+16 chains with their four tile chains each.
+
+This tree is far from closure. It was taken on to routing so that every
+class of violation shows in the sign-off run.

@@ -1,9 +1,9 @@
 .. ---------------------------------------------------------------------------
-.. engine-placement.rst : runs E01 to E03, first engine placements
+.. engine-placement.rst : runs E01 to E05, engine placements
 .. ---------------------------------------------------------------------------
 
 =======================================
-E01 to E03: first engine placements
+E01 to E05: engine placements
 =======================================
 
 1 Runs
@@ -50,3 +50,35 @@ the outputs, and the accumulator and drain are to register the SRAM read data
 before the adder and the multiplier, as the specification's budget of one
 SRAM access or one adder per stage asks. These are RTL changes and were not
 made in this run.
+
+4 Runs E04 and E05
+==================
+
+E04 placed the engine after the three RTL changes of section 3 (commit
+641c5db). The accumulator and drain paths from the SRAMs no longer appeared
+among the misses. The worst paths moved to the core reset: the fanout
+register reached the tile valid inputs of tile row 0 through a reset gate at
+-83.3 ps, since a tile input must arrive about 440 ps after the clock edge,
+and the loader's ready through the same gate on ``head_valid`` at -38.6 ps.
+The drain's products missed by 40.8 ps from the phase select of the new
+word register, and ``wl_tready`` by 39.0 ps from the synchronizer placed in
+the south band. The flow also timed ``rst_n`` through the test-mode bypass
+into the reset tree in one core period.
+
+E05 (commit after 641c5db) took the valids straight from their registers,
+selected the half word before the drain's register, placed the synchronizer
+with the pass control beside the token pins and bounded the reset pins by
+the shift period in the flow, as the scan enable already was. Its worst
+paths are 10 endpoints at -32.3 ps, all from ``scan_en``, whose 8,700 loads
+repair_design buffered as a chain of about 130 buffers that reaches the far
+flops 4.98 ns after the pin. Sign-off holds ``scan_en`` constant in both
+modes, so only the flow's own 5 ns bound sees it. The worst functional path
+is -8.3 ps (``drain_done`` to the drain's open count). The top logic holds
+40,649 cells, 8,689 flip-flops and 15.8% SLVT.
+
+====== ============= ============ ===============================
+Run    WNS (ps)      TNS (ps)     Stage
+====== ============= ============ ===============================
+E04    -83.3         -611.8       detailed placement
+E05    -32.3         -604.3       detailed placement
+====== ============= ============ ===============================

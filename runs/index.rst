@@ -27,6 +27,11 @@ T06    gemm_tile   final        +8.0      0            6.4      0        204   6
 E01    gemm_engine global place -4,379    -9,044,126   ..       ..       ..    ..
 E02    gemm_engine global place -738.9    -144,875     ..       ..       ..    ..
 E03    gemm_engine placement    -83.2     -1,995.5     10.0     ..       ..    297 x 363 um
+E04    gemm_engine placement    -83.3     -611.8       10.0     ..       ..    297 x 363 um
+E05    gemm_engine placement    -32.3     -604.3       10.0     ..       ..    297 x 363 um
+E06    gemm_engine placement    -6.4      -43.6        10.1     ..       ..    297 x 363 um
+C01    gemm_engine clock tree   -128.4    -7,496       ..       ..       ..    E05 placement
+C05    gemm_engine clock tree   -927      ..           -120.9   ..       ..    E06 placement
 ====== =========== ============ ========= ============ ======== ======== ===== =================
 
 Function runs are listed in the following table.
@@ -40,4 +45,12 @@ M01    mutants      cannot run, runs fail on the netlist form of the RTL mutants
 M02    mutants      engine 27 of 30 and 20 of 20, tile passes            mutants-slot-table.rst
 S01    gemm_tile    full sign-off on T05, fails slack, electrical, record tile-signoff.rst
 S02    gemm_tile    full sign-off on T06, every check passes but record  tile-signoff.rst
+S03    gemm_tile    full sign-off on T06 with --record at 641c5db, every tile-signoff.rst
+                    check passes, record open only on its pending row
+S04    gemm_tile    full sign-off on T06 at bf2c17a: SIGNOFF PASS         tile-signoff.rst
+M03    mutants      engine 26 of 30 and 20 of 20 on a7cbe71 with the     verification.rst, section 8
+                    drain-rate check (build/signoff-mut)
+K01    scan_shift   tile T06: 4 chains pass; engine C05: 16 chains pass  engine-clock-tree.rst
+F01    flat_timing  development run on the placed engine, no engine      README.md, own checks
+                    parasitics: views 23 to 48 ps from flat, fails
 ====== ============ ==================================================== ===========================

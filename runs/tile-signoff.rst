@@ -1,5 +1,5 @@
 .. ---------------------------------------------------------------------------
-.. tile-signoff.rst : run S01, first full sign-off of the tile
+.. tile-signoff.rst : runs S01 to S04, full sign-off of the tile
 .. ---------------------------------------------------------------------------
 
 =======================================
@@ -78,5 +78,24 @@ clock skew          18.4 ps    17.9 ps
 IR drop             0.15%      0.15%
 =================== ========== ==========
 
-S02 is not yet signed off, because ``runs/signoff.csv`` has no tile row. A
-run with ``--record`` and a commit of that file close it.
+S02 is not yet signed off, because ``runs/signoff.csv`` has no tile row.
+
+5 Record, S03
+=============
+
+S03 ran every check on the same layout with ``--record``, from a checkout of
+commit 641c5db, whose engine RTL the tile's bench also reads. All 26 checks
+that apply passed with the figures of S02, and ``record`` failed only
+because the pending row for it was still listed. The 17 figures it wrote are
+committed in ``runs/signoff.csv``, and the pending row is gone.
+
+6 SIGNOFF PASS, S04
+===================
+
+S04 ran every check again on the same layout from the working tree at commit
+bf2c17a, whose RTL is the frozen RTL of commit a7cbe71. All 27 checks that
+apply passed, ``record`` among them with its 19 items, and the run ended in
+SIGNOFF PASS for ``gemm_tile``. The figures are those of S02: setup slack
++8.0 ps at SS, hold slack +6.4 ps at FF, 17,161 synthesized cells and
+2.28 mW. Its report in ``build/signoff/gemm_tile`` is the one that the
+engine's run reads for the tile.
