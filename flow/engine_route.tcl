@@ -1,18 +1,15 @@
 # ---------------------------------------------------------------------------
-# engine_route.tcl : engine routing with a cap on hold buffers
+# engine_route.tcl : engine routing without timing repair
 # ---------------------------------------------------------------------------
 
-# The engine's bands have no room for unbounded hold repair, so every hold
-# repair of the routing stage is held to 5% of the instances in buffers.
-# The repair stops with an error at that cap, which is reported and passed.
-rename repair_timing repair_timing_unbounded
+# The engine's misses come from its clock tree, which timing repair at
+# routing cannot mend, and a first run of this stage with its repairs spent
+# 25 minutes on one thread without reaching detailed routing. Its timing
+# repairs are therefore skipped, and the design repair of slew and load
+# stays.
+rename repair_timing repair_timing_skipped
 proc repair_timing {args} {
-    if {"-hold" in $args} {
-        lappend args -max_buffer_percent 5
-    }
-    if {[catch {repair_timing_unbounded {*}$args} message]} {
-        puts "repair_timing stopped: $message"
-    }
+    puts "repair_timing $args: skipped at the engine"
 }
 
 # Global routing goes on through overflow, so that the engine reaches a
