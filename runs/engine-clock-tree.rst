@@ -80,3 +80,36 @@ allowed, and 243 ps of clock slew. The scan shift simulation passes on this data
 
 This tree is far from closure. It was taken on to routing so that every
 class of violation shows in the sign-off run.
+
+4 Flat timing on C05
+====================
+
+F02 ran ``scripts/flat_timing.sh --dev`` on the C05 database, with the tile
+netlist and parasitics in the flat analysis and no wire parasitics on the
+engine's own nets. Its figures are therefore a lower bound on the engine's
+wire delays.
+
+====== =============== =============== ============== ============= ==========
+Corner Setup, view to  Hold, view to   Flat setup     Flat hold     Engine
+       flat (worst)    flat (worst)    (worst)        (worst)       skew
+====== =============== =============== ============== ============= ==========
+SS     47.9 ps         53.5 ps         -750.1 ps      -393.8 ps     147.1 ps
+TT     34.0 ps         35.7 ps         -314.4 ps      -297.8 ps     109.8 ps
+FF     25.6 ps         27.0 ps         -77.9 ps       -246.3 ps     88.0 ps
+====== =============== =============== ============== ============= ==========
+
+The views lie further from flat timing than the 10 ps allowed at every
+corner, as in F01. The engine's skew over all registers, the 38,256 tile
+flops among them, is 147 ps at SS, of which the tile registers alone span
+147 ps and the top's registers 86 ps. The clock insertion is 453 ps at SS
+without the engine's wires. Inside a tile the tree stays at 213 ps and
+16 ps, within the tile's 350 ps and 80 ps.
+
+5 Routing
+=========
+
+The routing stage (``flow/engine_route.tcl``) was started twice on C05. Both
+runs stayed in global routing on one thread, the second in the maze router's
+overflow iterations for more than 15 minutes, and neither reached detailed
+routing in the session. The engine therefore has no routed database, no GDS
+and no sign-off run of its layout.

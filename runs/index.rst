@@ -53,4 +53,7 @@ M03    mutants      engine 26 of 30 and 20 of 20 on a7cbe71 with the     verific
 K01    scan_shift   tile T06: 4 chains pass; engine C05: 16 chains pass  engine-clock-tree.rst
 F01    flat_timing  development run on the placed engine, no engine      README.md, own checks
                     parasitics: views 23 to 48 ps from flat, fails
+F02    flat_timing  development run on clock tree C05, no engine wire    engine-clock-tree.rst
+                    parasitics: views 26 to 54 ps from flat, engine skew
+                    147 ps at SS, fails
 ====== ============ ==================================================== ===========================

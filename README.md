@@ -14,10 +14,11 @@ pass-through spine of the vector unit's bus. The engine performs 512 base and
 **Status: the tile is signed off, the engine is not.** The tile `gemm_tile`
 has been taken to GDS and hand-off views, and its full sign-off run S04
 ended in SIGNOFF PASS. The engine `gemm_engine` has been placed within the
-placement goal (E06, -6.4 ps at SS), given a clock tree (C05) and routed,
-but its clock tree is far from closure: the gated branches, the tile clock
-pins and the SRAM clocks are not balanced, and setup and hold miss by
-hundreds of picoseconds. The pictures show the placed engine, with the 16
+placement goal (E06, -6.4 ps at SS) and given a clock tree (C05), which is
+far from closure: the gated branches, the tile clock pins and the SRAM
+clocks are not balanced, and setup and hold miss by hundreds of picoseconds.
+Its global routing stayed in the router's overflow iterations, so the engine
+has no routed database, GDS or sign-off run of its layout yet. The pictures show the placed engine, with the 16
 tiles, the spine, the west macro column and the south band of accumulators,
 and the routed tile. Open items are listed in `signoff/pending`, and runs
 are described in `runs/index.rst`.
@@ -36,11 +37,11 @@ measured figure and the run that gave it. A dash means not yet measured.
 | Hold at FF | slack >= 0 with 8 ps uncertainty | +6.4 ps (S04) | -121 ps at SS after the clock tree (C05) |
 | Throughput | >= 0.99 token rows per cycle | 1.0 in the engine bench (S04) | 1.0 (engine bench, M03) |
 | Clock insertion | <= 350 ps tile, <= 595 ps engine | 187 ps at SS (S02) | 629 ps at SS after the clock tree (C05) |
-| Clock skew | <= 80 ps tile, <= 100 ps engine | 17.9 ps (S02) | 287 ps at SS, tile pins included (C05) |
+| Clock skew | <= 80 ps tile, <= 100 ps engine | 17.9 ps (S02) | 287 ps at SS, tile pins included (C05); 147 ps over all registers without engine wires (F02) |
 | Static IR drop | 1.0% tile, 2.0% engine | 0.15% (S02) | - |
 | SLVT share | <= 28% of cells | 12.2% (T05) | 18.0% placed (E06) |
 | Outline | tile near square at 60%, engine rectangle with channels <= 10 um | 63.9 x 69.1 um, 62.5% placed (T02), 69.3% routed (T05) | 297.2 x 362.6 um, spine 8.64 um (E03 to E06) |
-| Tile Liberty against flat timing | within 10 ps at SS, TT, FF | 23 to 48 ps apart on the placed engine without parasitics (flat timing, development run) | - |
+| Tile Liberty against flat timing | within 10 ps at SS, TT, FF | 26 to 54 ps apart on clock tree C05 without engine wires (F02) | - |
 | Layers | tile M1-M6, engine M1-M7, M8-M9 power | routing check passes (S04) | - |
 | DRC and LVS | no error beyond a stock block's | 0 and pass (S04) | - |
 | Cells | about 27,000 per tile, 18,000 at the top | 17,161 synthesized (T02) | 34,681 synthesized (E06) |
@@ -67,8 +68,8 @@ bad case under `tests/cases/` on which it was seen to fail.
 | Four-state reset simulation (Icarus): no control output unknown after reset | `scripts/reset_x.sh` | passes on a7cbe71; fails as it must on `tests/cases/reset_x_bad.patch` |
 | Floorplan, pins, twins, channels, macro orientation, layers, scan chains | `scripts/check_floorplan.tcl` | passes on the tile (T02) and the engine (E03); fails as it must on `tests/cases/check_floorplan_bad.tcl` |
 | Scan shift simulation through every chain | `scripts/scan_shift.sh` | passes on the routed tile (4 chains) and on the engine's clock-tree database C05 (16 chains); fails as it must on `tests/cases/scan_shift_bad.tcl` |
-| Flat timing of the assembled array against the tile's Liberty | `scripts/flat_timing.sh` | fails: the views lie 23 to 48 ps from flat timing (placed engine, no engine parasitics), because the written views leave the OCV derates out of setup and hold; fails as it must on `tests/cases/flat_timing_bad.awk` |
-| Clock insertion and skew of both levels | `scripts/clock_report.tcl` through `scripts/flat_timing.sh` | tile alone passes (213 ps, 16 ps at SS); engine not yet run on the routed engine; fails as it must on `tests/cases/clock_report_bad.awk` |
+| Flat timing of the assembled array against the tile's Liberty | `scripts/flat_timing.sh` | fails: the views lie 23 to 54 ps from flat timing (runs F01 and F02, without engine wires), because the written views leave the OCV derates out of setup and hold; fails as it must on `tests/cases/flat_timing_bad.awk` |
+| Clock insertion and skew of both levels | `scripts/clock_report.tcl` through `scripts/flat_timing.sh` | tile alone passes (213 ps, 16 ps at SS); engine fails on clock tree C05 without engine wires (453 ps, 147 ps at SS, run F02); fails as it must on `tests/cases/clock_report_bad.awk` |
 
 ## Repository
 
