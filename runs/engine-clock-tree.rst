@@ -108,8 +108,15 @@ without the engine's wires. Inside a tile the tree stays at 213 ps and
 5 Routing
 =========
 
-The routing stage (``flow/engine_route.tcl``) was started twice on C05. Both
-runs stayed in global routing on one thread, the second in the maze router's
-overflow iterations for more than 15 minutes, and neither reached detailed
-routing in the session. The engine therefore has no routed database, no GDS
-and no sign-off run of its layout.
+The routing stage (``flow/engine_route.tcl``) was started twice on C05, the
+second time without timing repair. Both runs stayed in global routing on one
+thread and were stopped, after 25 and 29 minutes, without reaching detailed
+routing. A stack trace of the second run at 16 minutes showed the maze
+router's overflow iterations. A global route alone on the same database,
+with five congestion iterations and overflow allowed (G01), was stopped after
+55 minutes in its extra iterations, before it printed an overflow figure.
+Before routing, the router reported only 25 to 33% fewer resources on M2 to
+M7 than the bare grid, although the tiles cover about 65% of the die. This
+suggests that the tile abstract leaves much of M2 to M6 over the tiles open
+to the top's routing, which was not checked further. The engine therefore has no routed database, no GDS and no
+sign-off run of its layout.

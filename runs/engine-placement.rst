@@ -1,9 +1,9 @@
 .. ---------------------------------------------------------------------------
-.. engine-placement.rst : runs E01 to E05, engine placements
+.. engine-placement.rst : runs E01 to E07, engine placements
 .. ---------------------------------------------------------------------------
 
 =======================================
-E01 to E05: engine placements
+E01 to E07: engine placements
 =======================================
 
 1 Runs
@@ -81,4 +81,28 @@ Run    WNS (ps)      TNS (ps)     Stage
 ====== ============= ============ ===============================
 E04    -83.3         -611.8       detailed placement
 E05    -32.3         -604.3       detailed placement
+====== ============= ============ ===============================
+
+5 Runs E06 and E07
+==================
+
+E06 placed the engine at commit a7cbe71, whose accumulator adds the read data
+in the cycle after the read, with the SRAM clock pins given an ideal
+latency of -100 ps in the flow's constraints and the ABC target at 500 ps.
+It ended at -6.4 ps WNS and -43.6 ps TNS at SS, within the placement goal of
+about -42 ps, with 42,028 cells in the top, 7,826 flip-flops and 18.0% SLVT.
+
+E07 repeated the whole build from a clean checkout of commit af78f0a into an
+empty build folder with ``make engine-place`` at 12 threads: the tile from
+synthesis through routing, GDS and its three views, then the engine through
+detailed placement. The tile placed at -0.9 ps and routed at +7.7 ps in the
+flow's own estimate, and the engine placed at -6.4 ps WNS and -43.6 ps TNS
+with 42,028 cells, the figures of E06. The picture
+``doc/images/engine_place.png`` comes from E07.
+
+====== ============= ============ ===============================
+Run    WNS (ps)      TNS (ps)     Stage
+====== ============= ============ ===============================
+E06    -6.4          -43.6        detailed placement
+E07    -6.4          -43.6        detailed placement, clean build
 ====== ============= ============ ===============================

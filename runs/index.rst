@@ -30,6 +30,7 @@ E03    gemm_engine placement    -83.2     -1,995.5     10.0     ..       ..    2
 E04    gemm_engine placement    -83.3     -611.8       10.0     ..       ..    297 x 363 um
 E05    gemm_engine placement    -32.3     -604.3       10.0     ..       ..    297 x 363 um
 E06    gemm_engine placement    -6.4      -43.6        10.1     ..       ..    297 x 363 um
+E07    gemm_engine placement    -6.4      -43.6        10.1     ..       ..    clean checkout af78f0a
 C01    gemm_engine clock tree   -128.4    -7,496       ..       ..       ..    E05 placement
 C05    gemm_engine clock tree   -927      ..           -120.9   ..       ..    E06 placement
 ====== =========== ============ ========= ============ ======== ======== ===== =================

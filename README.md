@@ -9,12 +9,13 @@ accumulators, the requantizing drain, the APB configuration port and the
 pass-through spine of the vector unit's bus. The engine performs 512 base and
 64 adapter multiply-accumulates per cycle.
 
-![Placed engine gemm_engine, run E03](doc/images/engine_place.png) ![Routed tile gemm_tile, run T05](doc/images/tile_final.png)
+![Placed engine gemm_engine, run E07](doc/images/engine_place.png) ![Routed tile gemm_tile, run T05](doc/images/tile_final.png)
 
 **Status: the tile is signed off, the engine is not.** The tile `gemm_tile`
 has been taken to GDS and hand-off views, and its full sign-off run S04
 ended in SIGNOFF PASS. The engine `gemm_engine` has been placed within the
-placement goal (E06, -6.4 ps at SS) and given a clock tree (C05), which is
+placement goal (E06, and E07 from a clean checkout, -6.4 ps at SS) and
+given a clock tree (C05), which is
 far from closure: the gated branches, the tile clock pins and the SRAM
 clocks are not balanced, and setup and hold miss by hundreds of picoseconds.
 Its global routing stayed in the router's overflow iterations, so the engine
@@ -33,7 +34,7 @@ measured figure and the run that gave it. A dash means not yet measured.
 
 | Target | Specification | gemm_tile | gemm_engine |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833.3 ps, setup slack >= 0 | +8.0 ps (S04) | -6.4 ps at placement (E06); -927 ps after the clock tree (C05) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833.3 ps, setup slack >= 0 | +8.0 ps (S04) | -6.4 ps at placement (E06, E07); -927 ps after the clock tree (C05) |
 | Hold at FF | slack >= 0 with 8 ps uncertainty | +6.4 ps (S04) | -121 ps at SS after the clock tree (C05) |
 | Throughput | >= 0.99 token rows per cycle | 1.0 in the engine bench (S04) | 1.0 (engine bench, M03) |
 | Clock insertion | <= 350 ps tile, <= 595 ps engine | 187 ps at SS (S02) | 629 ps at SS after the clock tree (C05) |
@@ -53,9 +54,12 @@ about twice its planned size, mostly in the 36 accumulator adders and the
 drain's multiplexers.
 
 Engine timing rests on the kit's typical-only SRAM Liberty views, derated by
-10%, so the engine figures are estimates. The tile's figures come from the
-layout that `make tile-final tile-gds views` built from the committed
-scripts in a build folder that was not clean.
+10%, so the engine figures are estimates. The tile's sign-off figures come
+from the layout that `make tile-final tile-gds views` built from the
+committed scripts in a build folder that was not clean. The clean build E07
+reproduced the tile's placement (-0.9 ps), routed it at +7.7 ps in the
+flow's own estimate and wrote its GDS and views, and placed the engine with
+the figures of E06. Sign-off was not repeated on that build.
 
 ## Own checks
 
