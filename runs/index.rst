@@ -57,4 +57,9 @@ F01    flat_timing  development run on the placed engine, no engine      README.
 F02    flat_timing  development run on clock tree C05, no engine wire    engine-clock-tree.rst
                     parasitics: views 26 to 54 ps from flat, engine skew
                     147 ps at SS, fails
+P01    gemm_engine  early sign-off on the C05 database (ideal clocks, no index.rst
+                    parasitics): lock, placement, exceptions,
+                    constrained and sdc pass
+G01    gemm_engine  global route alone on C05, five congestion          engine-clock-tree.rst
+                    iterations: stopped after 55 minutes, no figure
 ====== ============ ==================================================== ===========================
