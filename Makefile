@@ -46,7 +46,11 @@ gemm_engine_MACRO_LEFS   := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.l
 gemm_engine_MACRO_GDS    := $(BUILD)/gemm_tile/views/gemm_tile.gds
 gemm_engine_EMPTY_CELLS  := fake.*
 
-# Clock tree and routing scripts of each level, and the scripts they source
+# Placement, clock tree and routing scripts of each level, and the scripts
+# they source
+gemm_tile_GLOBAL_PLACE    := global_place
+gemm_engine_GLOBAL_PLACE  := engine_global_place
+gemm_engine_GLOBAL_PLACE_SOURCED := flow/global_place.tcl
 gemm_tile_CTS      := cts
 gemm_engine_CTS    := engine_cts
 gemm_tile_ROUTE    := route
@@ -79,7 +83,8 @@ $(BUILD)/$(1)/pdn.inputs: $(BUILD)/$(1)/floorplan.odb FORCE
 	@scripts/stamp.sh $$@ $$< $(call setup_files,$(1)) flow/pdn.tcl
 
 $(BUILD)/$(1)/global_place.inputs: $(BUILD)/$(1)/pdn.odb FORCE
-	@scripts/stamp.sh $$@ $$< $(call setup_files,$(1)) flow/global_place.tcl flow/scan_stitch.tcl
+	@scripts/stamp.sh $$@ $$< $(call setup_files,$(1)) flow/$($(1)_GLOBAL_PLACE).tcl $($(1)_GLOBAL_PLACE_SOURCED) \
+	    flow/scan_stitch.tcl
 
 $(BUILD)/$(1)/place.inputs: $(BUILD)/$(1)/global_place.odb FORCE
 	@scripts/stamp.sh $$@ $$< $(call setup_files,$(1)) flow/detail_place.tcl flow/report.tcl
@@ -91,7 +96,7 @@ $(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.inputs
 	$$(call run_openroad,$(1),pdn)
 
 $(BUILD)/$(1)/global_place.odb: $(BUILD)/$(1)/global_place.inputs
-	$$(call run_openroad,$(1),global_place)
+	$$(call run_openroad,$(1),$($(1)_GLOBAL_PLACE))
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.inputs
 	$$(call run_openroad,$(1),detail_place)

@@ -49,6 +49,11 @@ set spine_width        8.640
 set edge_channel       4.320
 set macro_halo         2.000
 
+# The north band is the only horizontal path over the array's north half.
+# About 600 nets run along it (weight load and bus entry), and M4 and M6
+# give about 25 usable tracks a micron, so it is at least 21.6 um tall.
+set north_band_height  21.600
+
 # The logic of each band is sized at this density, counting about five hold
 # buffers in front of every SRAM input.
 set band_utilization        0.55

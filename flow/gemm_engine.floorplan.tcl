@@ -210,7 +210,7 @@ set array_y [snap_up [expr {max($south_by_area, $south_by_up)}] $height_step]
 # North band
 set row_height 0.270
 set north_height [expr {[dict get $band_area north] / $band_utilization / $band_width}]
-set north_height [snap_up [expr {max($north_height, 4 * $macro_halo)}] $row_height]
+set north_height [snap_up [expr {max($north_height, 4 * $macro_halo, $north_band_height)}] $row_height]
 set die_height [format %.3f [expr {$array_y + $array_height + $north_height + $core_margin}]]
 
 puts [format "outline %.3f x %.3f um, west column %.3f um, south band %.3f um, north band %.3f um" \
