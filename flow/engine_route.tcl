@@ -13,10 +13,32 @@ proc repair_timing {args} {
 }
 
 # Global routing goes on through overflow, so that the engine reaches a
-# routed database whose violations the sign-off run shows.
+# routed database whose violations the sign-off run shows. The router
+# answers overflow by dropping one clock net's non-default rule at a time
+# and routing again, which held earlier runs for close to an hour, so the
+# engine's clock nets route with the default rule.
+#
+# With M7 as its top layer, the global router treats the tiles as blocked
+# on M7 as well, and the 513 bus wires and every net over the array then
+# crowd the spine (76,000 overflows on the E08 placement). Given M8 at no
+# capacity, it keeps M7 over the tiles open (3,600 overflows, most at the
+# abutted tile pins). The detailed router stops at M7.
 rename global_route global_route_strict
 proc global_route {args} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+        }
+    }
+    set_routing_layers -signal M2-M8 -clock M4-M8
+    set_global_routing_layer_adjustment M8 1.0
     global_route_strict -allow_congestion {*}$args
+}
+
+rename detailed_route detailed_route_all
+proc detailed_route {args} {
+    global top_routing_layer
+    detailed_route_all -bottom_routing_layer M2 -top_routing_layer $top_routing_layer {*}$args
 }
 
 source flow/route.tcl
