@@ -53,6 +53,7 @@ gemm_engine_GLOBAL_PLACE  := engine_global_place
 gemm_engine_GLOBAL_PLACE_SOURCED := flow/global_place.tcl
 gemm_tile_CTS      := cts
 gemm_engine_CTS    := engine_cts
+gemm_engine_CTS_INPUTS := $(BUILD)/gemm_engine/cts_tree.odb
 gemm_tile_ROUTE    := route
 gemm_engine_ROUTE  := engine_route
 gemm_engine_ROUTE_SOURCED := flow/route.tcl
@@ -104,8 +105,8 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.inputs
 $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb flow/image.tcl
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(GUI) -log $(BUILD)/$(1)/image.log flow/image.tcl > /dev/null
 
-$(BUILD)/$(1)/cts.inputs: $(BUILD)/$(1)/place.odb FORCE
-	@scripts/stamp.sh $$@ $$< $(call setup_files,$(1)) flow/$($(1)_CTS).tcl flow/stage_report.tcl
+$(BUILD)/$(1)/cts.inputs: $(BUILD)/$(1)/place.odb $($(1)_CTS_INPUTS) FORCE
+	@scripts/stamp.sh $$@ $$< $(call setup_files,$(1)) flow/$($(1)_CTS).tcl flow/stage_report.tcl $($(1)_CTS_INPUTS)
 
 $(BUILD)/$(1)/route.inputs: $(BUILD)/$(1)/cts.odb FORCE
 	@scripts/stamp.sh $$@ $$< $(call setup_files,$(1)) flow/$($(1)_ROUTE).tcl flow/stage_report.tcl $($(1)_ROUTE_SOURCED)
@@ -145,6 +146,14 @@ endef
 
 $(eval $(call stage_rules,gemm_tile))
 $(eval $(call stage_rules,gemm_engine))
+
+# The engine's clock tree is a stage of its own, since its repairs run
+# in a fresh session on the saved tree.
+$(BUILD)/gemm_engine/cts_tree.inputs: $(BUILD)/gemm_engine/place.odb FORCE
+	@scripts/stamp.sh $@ $< $(call setup_files,gemm_engine) flow/engine_clock_tree.tcl
+
+$(BUILD)/gemm_engine/cts_tree.odb: $(BUILD)/gemm_engine/cts_tree.inputs
+	$(call run_openroad,gemm_engine,engine_clock_tree)
 
 # ---------------------------------------------------------------------------
 # Stage targets
