@@ -374,27 +374,31 @@ tiles too, and uses M8 and M9 only for power.
 7.1 Clock
 ---------
 
-The clock root is the ``clk`` pin at the south end of the spine. The trunk
-runs up the spine and along the north and south bands. The engine reaches each
-tile's clock bar by an M7 drop from the nearer band, so tile rows 0 and 1 are
-fed from the north and rows 2 and 3 from the south. The drop buffers are
-placed by script with matched lengths.
+The clock root is the ``clk`` pin at the south end of the spine. Three
+branches leave it: the register tree, the tile branch and the SRAM branch.
+The tile branch runs up the spine to its midpoint and from there an equal
+length north and south to a hub in each band. Each hub feeds a buffer for
+each half of its band, and each of those feeds one drop buffer per tile.
+The engine reaches each tile's clock bar by an M7 drop from the nearer band,
+so tile rows 0 and 1 are fed from the north and rows 2 and 3 from the south.
+The drop buffers are placed by script with matched lengths: those for the
+rows beside the bands sit one tile height along the band from the bar.
 
 The tile's internal insertion is planned at 250 ps at SS and the engine's tree
 to the tile clock pins at 300 ps. The tile flops thus sit about 550 ps from
 the root. The top's own registers, above all those that talk to tiles, are
-balanced to the tile flops and not to the tile clock pins. The clock tree tool
-is therefore given each tile pin's insertion from the tile's Liberty model.
+balanced to the tile flops and not to the tile clock pins, taking the tile's
+insertion from its timing view (176 ps at SS).
 
-The SRAM clock pins are sinks of the register tree, never a separate macro
-tree. The tied ``rclk`` and ``wclk`` of each register file form one 50 fF
-sink with a buffer of its own. That buffer is to take its clock from the
-register tree at a point about 100 ps ahead of the registers' mean arrival.
-The SRAM's 240 ps of read access at SS then leaves a 32-bit adder's time in
-the accumulators' read cycle, and the earlier edge covers most of the SRAM
-inputs' 55 ps of hold. The writes, which come straight from registers, have
-several hundred picoseconds to spare. The macro's clock pin accepts at most
-227 ps of slew.
+The SRAM clock pins are sinks of the SRAM branch, never of the tile branch.
+The tied ``rclk`` and ``wclk`` of each register file form one 50 fF sink
+with a buffer of its own. Each buffer is delayed so that its SRAM leads the
+registers' arrival. An accumulator's SRAM leads by 200 ps, since its read
+is followed by a 32-bit add that takes about 650 ps at SS as mapped. The
+other SRAMs feed registers straight from the read and lead by 50 ps, which
+covers most of the 55 ps of hold at their inputs. The writes, which come
+straight from registers, have several hundred picoseconds to spare. The
+macro's clock pin accepts at most 227 ps of slew.
 
 7.2 Power
 ---------

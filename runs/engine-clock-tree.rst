@@ -120,3 +120,67 @@ M7 than the bare grid, although the tiles cover about 65% of the die. This
 suggests that the tile abstract leaves much of M2 to M6 over the tiles open
 to the top's routing, which was not checked further. The engine therefore has no routed database, no GDS and no
 sign-off run of its layout.
+
+6 Scripted branches (C06 to C08)
+================================
+
+Read at SS on the saved C05 tree before its repairs, the free-running
+registers arrived between 627 and 830 ps, the SRAMs between 574 and 847 ps
+and the tile pins between 439 and 497 ps, with 230 ps of slew at the pins.
+The tree builder had put the 33 clock gates on a macro tree of their own
+(445 um of average sink wire), balanced the registers to the tiles' flops
+with 73 delay buffers, and given each SRAM a buffer that took 221 ps to
+drive its 50 fF. The accumulator's read-and-add path, 240 ps of access and
+640 ps of carry chain, missed by 347 ps.
+
+The clock tree is now a stage of its own (``flow/engine_clock_tree.tcl``)
+and is built in four steps:
+
+* The tree builder clocks the registers and clock gates alone. The tiles'
+  and SRAMs' clock pins are held out.
+* The tile branch is scripted: a trunk up the spine to its midpoint, equal
+  trunks to a hub in each band, one buffer for each half of a band, and a
+  drop buffer for each tile whose M7 drop reaches the tile's clock bar. The
+  drops to the rows beside the bands start one tile height along the band,
+  so that all 16 drops have the same length.
+* The SRAM branch has a hub for each of three groups and a buffer for each
+  SRAM.
+* Every leaf driver of registers or SRAMs is delayed by buffers in front of
+  its input to a common target: the latest register leaf, or the tile flops
+  (pin arrival plus the tile view's 176 ps) if they are later. A chain at
+  the root of the register or the tile branch brings the two together.
+  Accumulator SRAMs lead the target by 200 ps, the others by 50 ps. Two
+  rounds are made, each measured at SS with placement parasitics and M5's
+  resistance for the clock wires.
+
+Development runs on the E07 placement (C06) settled these steps. Reading the
+latest leaf as the target, rather than the 90th percentile, took the register
+leaves from a spread of 70 ps (C07) to 23 ps (C08). The timing repairs run in
+a fresh session on the saved tree (``flow/engine_cts.tcl``), since
+``repair_clock_nets`` stopped with EST-0104 in the session that had edited
+and measured the tree (C07, and the first try of C08).
+
+The following table gives the balanced trees on the E08 placement.
+
+====== ================= ============ ============ ============= ============
+Run    Register leaves   Mean         Tile flops   SRAMs         Buffers
+====== ================= ============ ============ ============= ============
+C07    569 to 638 ps     586 ps       583 ps       376 to 542 ps 1,584 trims
+C08    579 to 602 ps     593 ps       601 ps       384 to 551 ps 3,528 trims
+====== ================= ============ ============ ============= ============
+
+After its repairs (commit e4f1555), C08 misses setup by 82.1 ps at SS
+(TNS -8.3 ns) on the accumulators' read-and-add paths and the weight
+loader's entry registers, and hold by 79.6 ps at SS and 58.4 ps at FF on
+three loader registers whose inputs are setup-critical too. The stage
+report gives 49 ps of clock slew at SS. Read in a session of its own at SS,
+the register groups arrive between 577 and 612 ps, the tile pins between
+421 and 424 ps (tile flops near 598 ps) and the SRAMs between 323 and
+480 ps.
+
+====== ============ ============ ============ ============ ============
+Run    Setup, SS    Hold, SS     Hold, FF     Clock slew   Cells
+====== ============ ============ ============ ============ ============
+C05    -927 ps      -121 ps      ..           243 ps       64,541
+C08    -82.1 ps     -79.6 ps     -58.4 ps     49 ps        71,473
+====== ============ ============ ============ ============ ============

@@ -33,6 +33,8 @@ E06    gemm_engine placement    -6.4      -43.6        10.1     ..       ..    2
 E07    gemm_engine placement    -6.4      -43.6        10.1     ..       ..    clean checkout af78f0a
 C01    gemm_engine clock tree   -128.4    -7,496       ..       ..       ..    E05 placement
 C05    gemm_engine clock tree   -927      ..           -120.9   ..       ..    E06 placement
+E08    gemm_engine placement    -4.3      -43.6        10.0     ..       ..    297 x 376 um
+C08    gemm_engine clock tree   -82.1     -8,322.5     -58.4    ..       ..    E08 placement
 ====== =========== ============ ========= ============ ======== ======== ===== =================
 
 Function runs are listed in the following table.
@@ -62,4 +64,12 @@ P01    gemm_engine  early sign-off on the C05 database (ideal clocks, no index.r
                     constrained and sdc pass
 G01    gemm_engine  global route alone on C05, five congestion          engine-clock-tree.rst
                     iterations: stopped after 55 minutes, no figure
+G02    gemm_engine  global route alone on C05 without the clock nets'   engine-routing.rst
+                    rules: 148,403 overflows in 78 s
+G03    gemm_engine  global route alone on E08: 76,223 overflows with M7 engine-routing.rst
+                    on top, 3,569 with M8 at no capacity
+C06    gemm_engine  scripted tile and SRAM branches and leaf balance,   engine-clock-tree.rst
+                    development runs on the E07 placement
+C07    gemm_engine  tree on E08, 90th-percentile target: registers 569  engine-clock-tree.rst
+                    to 638 ps; repairs stopped with EST-0104
 ====== ============ ==================================================== ===========================

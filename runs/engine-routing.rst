@@ -1,0 +1,80 @@
+.. ---------------------------------------------------------------------------
+.. engine-routing.rst : runs G02, G03 and E08, engine global routing
+.. ---------------------------------------------------------------------------
+
+=======================================
+G02, G03 and E08: engine global routing
+=======================================
+
+1 Global routing of the clock tree C05 (G02)
+============================================
+
+The earlier global routes of the C05 database (G01 and two routing runs) spent
+most of their time in the router's answer to overflow, which drops the
+non-default rule of two or three clock nets and routes again, one round after
+another. With those rules taken off, the same database routed globally in
+78 seconds on 8 threads and left 148,403 overflows (M3 86,741, M2 39,797,
+M4 11,874). The congestion report, summed over 20 um squares, placed the
+overflow in three areas, each with one cause:
+
+* The north band, 8.1 um tall, carried about 600 nets along its length
+  (weight load from the north-west corner and the bus entry), against about
+  200 horizontal tracks.
+* The spine held 1,043 repair buffers, 1,024 of them two repeaters on each of
+  the 513 vector bus wires. Their wires can only enter them from above the
+  spine, which has about 400 vertical tracks.
+* Two tie cells drove all 1,664 SRAM write-mask pins and all 864 partial-sum
+  inputs of tile row 0 across the die.
+
+2 Placement E08
+===============
+
+The engine was placed again with three changes, all in the engine's own
+scripts:
+
+* The north band is at least 21.6 um tall (``north_band_height``), from the
+  600 nets and about 25 usable tracks a micron on M4 and M6. The die grew
+  from 297.2 x 362.6 um to 297.2 x 376.1 um.
+* Every vector bus wire is driven by an INVx4 that stays fixed beside its
+  first-stage flop through global placement and is never buffered
+  (``flow/engine_global_place.tcl``). The wire is meant to run on M7 over
+  the tile edges. Global placement's timing-driven repair had first buffered
+  the inverters' inputs from wherever it placed them, which a first try
+  showed, hence the fixed position.
+* Each tied pin gets a tie cell of its own ahead of global placement (2,537
+  cells).
+
+The following table gives the placement figures at SS.
+
+====== ========= ========= ======= ========= ======= ================
+Run    WNS (ps)  TNS (ps)  Cells   Buffers   SLVT    Die (um)
+====== ========= ========= ======= ========= ======= ================
+E07    -6.4      -43.6     42,028  ..        18.0%   297.2 x 362.6
+E08    -4.3      -43.6     43,448  7,007     16.8%   297.2 x 376.1
+====== ========= ========= ======= ========= ======= ================
+
+3 The global router over the tiles (G03)
+========================================
+
+Global routing of the E08 placement still left 76,223 overflows, all but a
+few thousand on the bus wires over the tiles beside the spine, in cells whose
+vertical capacity the report gave as 0. The tiles block M1 to M6 only, yet a
+single net from the north band to the south band, routed alone on the E08
+database, went round the tile array through the west column on M3 rather
+than straight down M7. It still did so with the tiles' obstructions or the
+M6 and M7 power straps removed, and went straight down M7 when the tile was
+made a core cell or when M8 was allowed. The global router thus blocks every
+layer over a block macro when the top routing layer is M7.
+
+The routing stage therefore gives the global router M8 at no capacity, which
+keeps M7 over the tiles open and routes nothing on M8, and the detailed
+router stops at M7 (``flow/engine_route.tcl``). On the E08 placement this
+left 3,569 overflows (M6 1,767, M3 1,061, M5 502, M2 224) in 47 seconds.
+
+====== ============================ =========== ================================
+Run    Database, setting            Overflow    Largest share
+====== ============================ =========== ================================
+G02    C05, top layer M7            148,403     M3 86,741, north band and spine
+G03a   E08 placement, top layer M7  76,223      M3 55,101, bus wires by the spine
+G03b   E08 placement, M8 at zero    3,569       M6 1,767
+====== ============================ =========== ================================
