@@ -44,11 +44,18 @@ proc global_route {args} {
     global_route_strict -allow_congestion {*}$args
 }
 
+# The first detailed route of E08 left 74,064 violations after its first
+# pass and 47,943 after the second, at about ten minutes a pass, against
+# 4,273 and 565 in the tile. It would not end within a working day, and a
+# run bounded at three passes ended without a message in its third, so the
+# engine's detailed route stops after two passes and the database before
+# it is kept for a later route.
 rename detailed_route detailed_route_all
 proc detailed_route {args} {
-    global top_routing_layer
+    global top_routing_layer build
+    write_db $build/route_global.odb
     set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-    detailed_route_all {*}$args
+    detailed_route_all -droute_end_iter 2 {*}$args
 }
 
 # The clock tree's branches were balanced on placement's estimate of the

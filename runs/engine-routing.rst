@@ -78,3 +78,35 @@ G02    C05, top layer M7            148,403     M3 86,741, north band and spine
 G03a   E08 placement, top layer M7  76,223      M3 55,101, bus wires by the spine
 G03b   E08 placement, M8 at zero    3,569       M6 1,767
 ====== ============================ =========== ================================
+
+4 Routing of C08 (R01, R02)
+===========================
+
+The routing stage on C08 found its clock branches balanced at global-route
+parasitics (registers 618.8 ps, tile flops 612.9 ps at SS), so it added no
+root buffers. The global route read -153.3 ps WNS and -27.1 ns TNS at SS,
+and after design repair and 93 hold buffers (298 endpoints) -178.5 ps and
+-38.1 ns. The setup repair is skipped at this stage.
+
+R01 ran the detailed router without a bound. Its first pass left 74,064
+violations and its second 47,943, at eight to twelve minutes a pass on
+12 threads, where the tile had come down from 4,273 to 565 and routed clean
+in four passes. R01 was stopped in its third pass. R02 repeated the stage
+with the detailed route bounded at three passes and kept the database before
+it (``route_global.odb``). Its second pass ended at 47,943 violations, the
+same as R01's, mostly end-of-line keep-outs, shorts and cut spacing
+on every layer:
+
+======== ====== ====== ====== ====== ====== ====== ======
+Type     M2     M3     M4     M5     M6     M7     Vias
+======== ====== ====== ====== ====== ====== ====== ======
+Short    3,074  1,888  2,627  830    4,469  2,278  1,968
+Keep-out 2,263  2,150  3,838  1,631  5,507  5,100  0
+Spacing  459    1,149  478    265    255    79     4,544
+======== ====== ====== ====== ====== ====== ====== ======
+
+The router process then ended during the third pass without a message and
+without writing its database. R03 took the saved database and ran the
+detailed route alone, bounded at two passes as the stage now is, in a
+session of its own. Its route report reads timing at placement parasitics,
+since that session holds no global route.
