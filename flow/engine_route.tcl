@@ -46,9 +46,8 @@ proc global_route {args} {
 
 # The first detailed route of E08 left 74,064 violations after its first
 # pass and 47,943 after the second, at about ten minutes a pass, against
-# 4,273 and 565 in the tile. It would not end within a working day, and a
-# run bounded at three passes ended without a message in its third, so the
-# engine's detailed route stops after two passes and the database before
+# 4,273 and 565 in the tile, and would not end within a working day. The
+# engine's detailed route stops after three passes, and the database before
 # it is kept for a later route.
 rename detailed_route detailed_route_all
 proc detailed_route {args} {

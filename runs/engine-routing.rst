@@ -1,9 +1,9 @@
 .. ---------------------------------------------------------------------------
-.. engine-routing.rst : runs G02, G03 and E08, engine global routing
+.. engine-routing.rst : runs G02, G03, E08 and R01 to R03, engine routing
 .. ---------------------------------------------------------------------------
 
 =======================================
-G02, G03 and E08: engine global routing
+G02 to R03: engine routing
 =======================================
 
 1 Global routing of the clock tree C05 (G02)
@@ -105,8 +105,21 @@ Keep-out 2,263  2,150  3,838  1,631  5,507  5,100  0
 Spacing  459    1,149  478    265    255    79     4,544
 ======== ====== ====== ====== ====== ====== ====== ======
 
-The router process then ended during the third pass without a message and
+The router process then ended during its third pass without a message and
 without writing its database. R03 took the saved database and ran the
-detailed route alone, bounded at two passes as the stage now is, in a
-session of its own. Its route report reads timing at placement parasitics,
-since that session holds no global route.
+detailed route alone in a session of its own, with the stage's present bound
+(``-droute_end_iter 2``, which gives three passes). Its passes left 73,849,
+48,769 and 40,161 violations, in 21, 15 and 10 minutes on 12 threads. Its
+route report reads timing at placement parasitics, since that session holds
+no global route:
+
+====== ========== =========== ========== =========== ============ ==========
+Corner Setup WNS  Setup TNS   Hold WNS   Hold TNS    Clock slew   Violations
+====== ========== =========== ========== =========== ============ ==========
+SS     -171.5 ps  -44.6 ns    -66.5 ps   -7.7 ns     49.0 ps      40,161
+FF     +111.3 ps  0           -58.5 ps   -13.8 ns    33.5 ps
+====== ========== =========== ========== =========== ============ ==========
+
+The violations are spread over every layer, and more than halve in three
+passes, so the array routes but the router needs many more passes than a
+working session gives. Their places were not yet mapped.

@@ -35,6 +35,7 @@ C01    gemm_engine clock tree   -128.4    -7,496       ..       ..       ..    E
 C05    gemm_engine clock tree   -927      ..           -120.9   ..       ..    E06 placement
 E08    gemm_engine placement    -4.3      -43.6        10.0     ..       ..    297 x 376 um
 C08    gemm_engine clock tree   -82.1     -8,322.5     -58.4    ..       ..    E08 placement
+R03    gemm_engine routing      -171.5    -44,610      -58.5    ..       40,161 three detailed passes
 ====== =========== ============ ========= ============ ======== ======== ===== =================
 
 Function runs are listed in the following table.
@@ -72,4 +73,8 @@ C06    gemm_engine  scripted tile and SRAM branches and leaf balance,   engine-c
                     development runs on the E07 placement
 C07    gemm_engine  tree on E08, 90th-percentile target: registers 569  engine-clock-tree.rst
                     to 638 ps; repairs stopped with EST-0104
+R01    gemm_engine  routing on C08, unbounded detailed route: 74,064    engine-routing.rst
+                    and 47,943 violations after two passes, stopped
+R02    gemm_engine  routing on C08 bounded at four passes: ended        engine-routing.rst
+                    without a message in the third, no database
 ====== ============ ==================================================== ===========================

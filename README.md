@@ -9,20 +9,19 @@ accumulators, the requantizing drain, the APB configuration port and the
 pass-through spine of the vector unit's bus. The engine performs 512 base and
 64 adapter multiply-accumulates per cycle.
 
-![Placed engine gemm_engine, run E07](doc/images/engine_place.png) ![Routed tile gemm_tile, run T05](doc/images/tile_final.png)
+![Placed engine gemm_engine, run E08](doc/images/engine_place.png) ![Routed tile gemm_tile, run T05](doc/images/tile_final.png)
 
 **Status: the tile is signed off, the engine is not.** The tile `gemm_tile`
 has been taken to GDS and hand-off views, and its full sign-off run S04
-ended in SIGNOFF PASS. The engine `gemm_engine` has been placed within the
-placement goal (E06, and E07 from a clean checkout, -6.4 ps at SS) and
-given a clock tree (C05), which is
-far from closure: the gated branches, the tile clock pins and the SRAM
-clocks are not balanced, and setup and hold miss by hundreds of picoseconds.
-Its global routing stayed in the router's overflow iterations, so the engine
-has no routed database, GDS or sign-off run of its layout yet. The pictures show the placed engine, with the 16
-tiles, the spine, the west macro column and the south band of accumulators,
-and the routed tile. Open items are listed in `signoff/pending`, and runs
-are described in `runs/index.rst`.
+ended in SIGNOFF PASS. The engine `gemm_engine` has been placed again on a
+taller north band with unbuffered bus wires (E08, -4.3 ps at SS), given a
+scripted clock tree whose register leaves lie within 23 ps (C08: setup
+-82.1 ps at SS, hold -58.4 ps at FF, 49 ps of clock slew), and routed with
+a detailed route bounded at two passes, which leaves tens of thousands of
+rule violations (R03, `runs/engine-routing.rst`). The pictures show the
+placed engine, with the 16 tiles, the spine, the west macro column and the
+south band of accumulators, and the routed tile. Open items are listed in
+`signoff/pending`, and runs are described in `runs/index.rst`.
 
 The RTL is frozen at commit a7cbe71. A later change to `rtl/` needs a
 reason from a sign-off report, a review finding or a failing test.
@@ -34,14 +33,14 @@ measured figure and the run that gave it. A dash means not yet measured.
 
 | Target | Specification | gemm_tile | gemm_engine |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833.3 ps, setup slack >= 0 | +8.0 ps (S04) | -6.4 ps at placement (E06, E07); -927 ps after the clock tree (C05) |
-| Hold at FF | slack >= 0 with 8 ps uncertainty | +6.4 ps (S04) | -121 ps at SS after the clock tree (C05) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833.3 ps, setup slack >= 0 | +8.0 ps (S04) | -4.3 ps at placement (E08); -82.1 ps after the clock tree (C08); -178.5 ps at global route (R02) |
+| Hold at FF | slack >= 0 with 8 ps uncertainty | +6.4 ps (S04) | -58.4 ps after the clock tree (C08) |
 | Throughput | >= 0.99 token rows per cycle | 1.0 in the engine bench (S04) | 1.0 (engine bench, M03) |
-| Clock insertion | <= 350 ps tile, <= 595 ps engine | 187 ps at SS (S02) | 629 ps at SS after the clock tree (C05) |
-| Clock skew | <= 80 ps tile, <= 100 ps engine | 17.9 ps (S02) | 287 ps at SS, tile pins included (C05); 147 ps over all registers without engine wires (F02) |
+| Clock insertion | <= 350 ps tile, <= 595 ps engine | 187 ps at SS (S02) | 612 to 619 ps at SS at global route, tile flops and registers (R02) |
+| Clock skew | <= 80 ps tile, <= 100 ps engine | 17.9 ps (S02) | register leaves within 23 ps at SS with placement parasitics (C08) |
 | Static IR drop | 1.0% tile, 2.0% engine | 0.15% (S02) | - |
-| SLVT share | <= 28% of cells | 12.2% (T05) | 18.0% placed (E06) |
-| Outline | tile near square at 60%, engine rectangle with channels <= 10 um | 63.9 x 69.1 um, 62.5% placed (T02), 69.3% routed (T05) | 297.2 x 362.6 um, spine 8.64 um (E03 to E06) |
+| SLVT share | <= 28% of cells | 12.2% (T05) | 15.9% after the clock tree (C08) |
+| Outline | tile near square at 60%, engine rectangle with channels <= 10 um | 63.9 x 69.1 um, 62.5% placed (T02), 69.3% routed (T05) | 297.2 x 376.1 um, spine 8.64 um (E08) |
 | Tile Liberty against flat timing | within 10 ps at SS, TT, FF | 26 to 54 ps apart on clock tree C05 without engine wires (F02) | - |
 | Layers | tile M1-M6, engine M1-M7, M8-M9 power | routing check passes (S04) | - |
 | DRC and LVS | no error beyond a stock block's | 0 and pass (S04) | - |
