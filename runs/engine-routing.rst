@@ -92,8 +92,8 @@ R01 ran the detailed router without a bound. Its first pass left 74,064
 violations and its second 47,943, at eight to twelve minutes a pass on
 12 threads, where the tile had come down from 4,273 to 565 and routed clean
 in four passes. R01 was stopped in its third pass. R02 repeated the stage
-with the detailed route bounded at three passes and kept the database before
-it (``route_global.odb``). Its second pass ended at 47,943 violations, the
+with the detailed route bounded at four passes (``-droute_end_iter 3``) and
+kept the database before it (``route_global.odb``). Its second pass ended at 47,943 violations, the
 same as R01's, mostly end-of-line keep-outs, shorts and cut spacing
 on every layer:
 
