@@ -9,7 +9,7 @@ accumulators, the requantizing drain, the APB configuration port and the
 pass-through spine of the vector unit's bus. The engine performs 512 base and
 64 adapter multiply-accumulates per cycle.
 
-![Placed engine gemm_engine, run E08](doc/images/engine_place.png) ![Routed tile gemm_tile, run T05](doc/images/tile_final.png)
+![Routed engine gemm_engine, run R03](doc/images/engine_final.png) ![Placed engine gemm_engine, run E08](doc/images/engine_place.png) ![Routed tile gemm_tile, run T05](doc/images/tile_final.png)
 
 **Status: the tile is signed off, the engine is not.** The tile `gemm_tile`
 has been taken to GDS and hand-off views, and its full sign-off run S04
@@ -19,8 +19,8 @@ scripted clock tree whose register leaves lie within 23 ps (C08: setup
 -82.1 ps at SS, hold -58.4 ps at FF, 49 ps of clock slew), and routed with
 a detailed route bounded at two passes, which leaves tens of thousands of
 rule violations (R03, `runs/engine-routing.rst`). The pictures show the
-placed engine, with the 16 tiles, the spine, the west macro column and the
-south band of accumulators, and the routed tile. Open items are listed in
+routed engine and its placement density, with the 16 tiles, the spine, the
+west macro column and the south band of accumulators, and the routed tile. Open items are listed in
 `signoff/pending`, and runs are described in `runs/index.rst`.
 
 The RTL is frozen at commit a7cbe71. A later change to `rtl/` needs a
