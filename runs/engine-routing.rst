@@ -123,3 +123,18 @@ FF     +111.3 ps  0           -58.5 ps   -13.8 ns    33.5 ps
 The violations are spread over every layer, and more than halve in three
 passes, so the array routes but the router needs many more passes than a
 working session gives. Their places were not yet mapped.
+
+5 Final database of R03
+=======================
+
+The finish stage filled the rows (117,322 decap and filler cells), checked
+the whole layout (29,864 markers), extracted it and timed it at three
+corners, as the following table gives.
+
+====== ========== =========== ========== =========== ============
+Corner Setup WNS  Setup TNS   Hold WNS   Hold TNS    Clock slew
+====== ========== =========== ========== =========== ============
+SS     -202.5 ps  -37.1 ns    -55.9 ps   -4.1 ns     67.3 ps
+TT     -11.6 ps   -0.04 ns    -24.2 ps   -0.22 ns    63.4 ps
+FF     +83.0 ps   0           -42.9 ps   -4.1 ns     63.0 ps
+====== ========== =========== ========== =========== ============

@@ -36,6 +36,7 @@ C05    gemm_engine clock tree   -927      ..           -120.9   ..       ..    E
 E08    gemm_engine placement    -4.3      -43.6        10.0     ..       ..    297 x 376 um
 C08    gemm_engine clock tree   -82.1     -8,322.5     -58.4    ..       ..    E08 placement
 R03    gemm_engine routing      -171.5    -44,610      -58.5    ..       40,161 three detailed passes
+R03    gemm_engine final        -202.5    -37,100      -42.9    ..       29,864 extracted, 77.3%
 ====== =========== ============ ========= ============ ======== ======== ===== =================
 
 Function runs are listed in the following table.

@@ -33,8 +33,8 @@ measured figure and the run that gave it. A dash means not yet measured.
 
 | Target | Specification | gemm_tile | gemm_engine |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833.3 ps, setup slack >= 0 | +8.0 ps (S04) | -4.3 ps at placement (E08); -82.1 ps after the clock tree (C08); -178.5 ps at global route (R02) |
-| Hold at FF | slack >= 0 with 8 ps uncertainty | +6.4 ps (S04) | -58.4 ps after the clock tree (C08) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833.3 ps, setup slack >= 0 | +8.0 ps (S04) | -4.3 ps at placement (E08); -82.1 ps after the clock tree (C08); -202.5 ps extracted after routing (R03) |
+| Hold at FF | slack >= 0 with 8 ps uncertainty | +6.4 ps (S04) | -58.4 ps after the clock tree (C08); -42.9 ps extracted after routing (R03) |
 | Throughput | >= 0.99 token rows per cycle | 1.0 in the engine bench (S04) | 1.0 (engine bench, M03) |
 | Clock insertion | <= 350 ps tile, <= 595 ps engine | 187 ps at SS (S02) | 612 to 619 ps at SS at global route, tile flops and registers (R02) |
 | Clock skew | <= 80 ps tile, <= 100 ps engine | 17.9 ps (S02) | register leaves within 23 ps at SS with placement parasitics (C08) |
