@@ -138,3 +138,31 @@ SS     -202.5 ps  -37.1 ns    -55.9 ps   -4.1 ns     67.3 ps
 TT     -11.6 ps   -0.04 ns    -24.2 ps   -0.22 ns    63.4 ps
 FF     +83.0 ps   0           -42.9 ps   -4.1 ns     63.0 ps
 ====== ========== =========== ========== =========== ============
+
+6 Sign-off and own checks on R03
+================================
+
+Sign-off ran on the final database of R03 in three parts, each with a folder
+of its own: the logic, layout, timing and project groups (S05a), the decks
+(S05b) and the function group (S05c). Checks that passed, with their rows
+taken off the pending list: placement, macros, grid, antenna, power,
+corners, crossings, size and lock, and in S05c design, bench, coverage,
+mutants and gatesim. Checks that fail, as the pending list gives them:
+
+* routing: 40,161 violations left by the bounded detailed route,
+* parasitics: 5,572 of 66,848 loaded nets without full parasitics,
+* electrical: 517 pins over the 320 ps slew limit at SS, worst on the
+  vector bus wires at 1.39 ns,
+* slack: setup -376 ps at SS (1,076 endpoints), hold -43 ps at FF
+  (429 endpoints), and hold -508 ps at SS in shift mode,
+* ir: 3.07% on VDD and 3.31% on VSS at an accumulator SRAM, limit 2%,
+* structure, equiv and rtl: the column-0 tiles' scan inputs, which the
+  stitching at placement changes, 9 constant APB read-data outputs and 30
+  unread inputs not yet listed, and 5 undecided drain registers.
+
+The scan shift simulation passes on R03, all 16 chains with their four tile
+chains each (K02). Flat timing fails (F03): the tile views lie up to 186.5 ps
+(SS), 154.5 ps (TT) and 117.8 ps (FF) from flat timing at the tile pins. The
+clock part of that script stopped with an SDC error when it read the tile's
+SDC after the engine's, so the engine's insertion and skew were not measured
+on R03.

@@ -78,4 +78,11 @@ R01    gemm_engine  routing on C08, unbounded detailed route: 74,064    engine-r
                     and 47,943 violations after two passes, stopped
 R02    gemm_engine  routing on C08 bounded at four passes: ended        engine-routing.rst
                     without a message in the third, no database
+S05    gemm_engine  sign-off on R03 in three parts (logic, layout,      engine-routing.rst
+                    timing, project; decks; function): fails routing,
+                    parasitics, electrical, slack, ir, structure, equiv,
+                    rtl; 14 checks pass
+K02    scan_shift   engine R03: 16 chains pass                           engine-routing.rst
+F03    flat_timing  routed engine R03: views up to 186.5 ps from flat,   engine-routing.rst
+                    fails; clock part stopped on an SDC error
 ====== ============ ==================================================== ===========================
