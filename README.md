@@ -18,7 +18,10 @@ taller north band with unbuffered bus wires (E08, -4.3 ps at SS), given a
 scripted clock tree whose register leaves lie within 23 ps (C08: setup
 -82.1 ps at SS, hold -58.4 ps at FF, 49 ps of clock slew), and routed with
 a detailed route bounded at two passes, which leaves tens of thousands of
-rule violations (R03, `runs/engine-routing.rst`). The pictures show the
+rule violations (R03, `runs/engine-routing.rst`). Sign-off on that layout
+(S05) passes placement, macros, grid, antenna, power, corners, crossings and
+the function checks, and fails routing, parasitics, electrical, slack, IR
+drop, structure, equivalence and RTL matching. The pictures show the
 routed engine and its placement density, with the 16 tiles, the spine, the
 west macro column and the south band of accumulators, and the routed tile. Open items are listed in
 `signoff/pending`, and runs are described in `runs/index.rst`.
@@ -38,12 +41,12 @@ measured figure and the run that gave it. A dash means not yet measured.
 | Throughput | >= 0.99 token rows per cycle | 1.0 in the engine bench (S04) | 1.0 (engine bench, M03) |
 | Clock insertion | <= 350 ps tile, <= 595 ps engine | 187 ps at SS (S02) | 612 to 619 ps at SS at global route, tile flops and registers (R02) |
 | Clock skew | <= 80 ps tile, <= 100 ps engine | 17.9 ps (S02) | register leaves within 23 ps at SS with placement parasitics (C08) |
-| Static IR drop | 1.0% tile, 2.0% engine | 0.15% (S02) | - |
+| Static IR drop | 1.0% tile, 2.0% engine | 0.15% (S02) | 3.07% VDD, 3.31% VSS (S05) |
 | SLVT share | <= 28% of cells | 12.2% (T05) | 15.9% after the clock tree (C08) |
 | Outline | tile near square at 60%, engine rectangle with channels <= 10 um | 63.9 x 69.1 um, 62.5% placed (T02), 69.3% routed (T05) | 297.2 x 376.1 um, spine 8.64 um (E08) |
-| Tile Liberty against flat timing | within 10 ps at SS, TT, FF | 26 to 54 ps apart on clock tree C05 without engine wires (F02) | - |
+| Tile Liberty against flat timing | within 10 ps at SS, TT, FF | up to 186.5 ps apart on the routed engine R03 (F03) | - |
 | Layers | tile M1-M6, engine M1-M7, M8-M9 power | routing check passes (S04) | - |
-| DRC and LVS | no error beyond a stock block's | 0 and pass (S04) | - |
+| DRC and LVS | no error beyond a stock block's | 0 and pass (S04) | 40,161 routing violations (R03); decks not yet read |
 | Cells | about 27,000 per tile, 18,000 at the top | 17,161 synthesized (T02) | 34,681 synthesized (E06) |
 
 The tile synthesizes to fewer cells than planned at the largest accepted
@@ -70,9 +73,9 @@ bad case under `tests/cases/` on which it was seen to fail.
 |---|---|---|
 | Four-state reset simulation (Icarus): no control output unknown after reset | `scripts/reset_x.sh` | passes on a7cbe71; fails as it must on `tests/cases/reset_x_bad.patch` |
 | Floorplan, pins, twins, channels, macro orientation, layers, scan chains | `scripts/check_floorplan.tcl` | passes on the tile (T02) and the engine (E03); fails as it must on `tests/cases/check_floorplan_bad.tcl` |
-| Scan shift simulation through every chain | `scripts/scan_shift.sh` | passes on the routed tile (4 chains) and on the engine's clock-tree database C05 (16 chains); fails as it must on `tests/cases/scan_shift_bad.tcl` |
-| Flat timing of the assembled array against the tile's Liberty | `scripts/flat_timing.sh` | fails: the views lie 23 to 54 ps from flat timing (runs F01 and F02, without engine wires), because the written views leave the OCV derates out of setup and hold; fails as it must on `tests/cases/flat_timing_bad.awk` |
-| Clock insertion and skew of both levels | `scripts/clock_report.tcl` through `scripts/flat_timing.sh` | tile alone passes (213 ps, 16 ps at SS); engine fails on clock tree C05 without engine wires (453 ps, 147 ps at SS, run F02); fails as it must on `tests/cases/clock_report_bad.awk` |
+| Scan shift simulation through every chain | `scripts/scan_shift.sh` | passes on the routed tile (4 chains) and the routed engine R03 (16 chains, K02); fails as it must on `tests/cases/scan_shift_bad.tcl` |
+| Flat timing of the assembled array against the tile's Liberty | `scripts/flat_timing.sh` | fails: the views lie up to 186.5 ps from flat timing on the routed engine R03 (F03), and 23 to 54 ps on earlier databases without engine wires (F01, F02); fails as it must on `tests/cases/flat_timing_bad.awk` |
+| Clock insertion and skew of both levels | `scripts/clock_report.tcl` through `scripts/flat_timing.sh` | tile alone passes (213 ps, 16 ps at SS); on the routed engine R03 the script stopped with an SDC error when it read the tile's SDC after the engine's (F03), so it fails; fails as it must on `tests/cases/clock_report_bad.awk` |
 
 ## Repository
 
