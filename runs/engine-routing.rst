@@ -146,8 +146,9 @@ Sign-off ran on the final database of R03 in three parts, each with a folder
 of its own: the logic, layout, timing and project groups (S05a), the decks
 (S05b) and the function group (S05c). Checks that passed, with their rows
 taken off the pending list: placement, macros, grid, antenna, power,
-corners, crossings, size and lock, and in S05c design, bench, coverage,
-mutants and gatesim. Checks that fail, as the pending list gives them:
+corners, crossings, sdc, constrained, exceptions, levels, size and lock, and
+in S05c design, bench (1.0 rows per cycle), coverage, mutants and gatesim.
+Checks that fail, as the pending list gives them:
 
 * routing: 40,161 violations left by the bounded detailed route,
 * parasitics: 5,572 of 66,848 loaded nets without full parasitics,
@@ -156,6 +157,9 @@ mutants and gatesim. Checks that fail, as the pending list gives them:
 * slack: setup -376 ps at SS (1,076 endpoints), hold -43 ps at FF
   (429 endpoints), and hold -508 ps at SS in shift mode,
 * ir: 3.07% on VDD and 3.31% on VSS at an accumulator SRAM, limit 2%,
+* clocks: 65 of 2,527 port registers more than 41.7 ps from the mean at
+  SS, up to 47.6 ps, worst in the weight loader's entry registers,
+* lvs: 107 shorts in the GDS, VDD to VSS among them,
 * structure, equiv and rtl: the column-0 tiles' scan inputs, which the
   stitching at placement changes, 9 constant APB read-data outputs and 30
   unread inputs not yet listed, and 5 undecided drain registers.

@@ -80,8 +80,8 @@ R02    gemm_engine  routing on C08 bounded at four passes: ended        engine-r
                     without a message in the third, no database
 S05    gemm_engine  sign-off on R03 in three parts (logic, layout,      engine-routing.rst
                     timing, project; decks; function): fails routing,
-                    parasitics, electrical, slack, ir, structure, equiv,
-                    rtl; 14 checks pass
+                    parasitics, electrical, slack, clocks, ir, lvs,
+                    structure, equiv, rtl; 18 checks pass
 K02    scan_shift   engine R03: 16 chains pass                           engine-routing.rst
 F03    flat_timing  routed engine R03: views up to 186.5 ps from flat,   engine-routing.rst
                     fails; clock part stopped on an SDC error

@@ -19,9 +19,10 @@ scripted clock tree whose register leaves lie within 23 ps (C08: setup
 -82.1 ps at SS, hold -58.4 ps at FF, 49 ps of clock slew), and routed with
 a detailed route bounded at two passes, which leaves tens of thousands of
 rule violations (R03, `runs/engine-routing.rst`). Sign-off on that layout
-(S05) passes placement, macros, grid, antenna, power, corners, crossings and
-the function checks, and fails routing, parasitics, electrical, slack, IR
-drop, structure, equivalence and RTL matching. The pictures show the
+(S05) passes placement, macros, grid, antenna, power, corners, crossings,
+the constraint checks and the function checks, and fails routing,
+parasitics, electrical, slack, clocks, IR drop, LVS, structure, equivalence
+and RTL matching. The pictures show the
 routed engine and its placement density, with the 16 tiles, the spine, the
 west macro column and the south band of accumulators, and the routed tile. Open items are listed in
 `signoff/pending`, and runs are described in `runs/index.rst`.
@@ -46,7 +47,7 @@ measured figure and the run that gave it. A dash means not yet measured.
 | Outline | tile near square at 60%, engine rectangle with channels <= 10 um | 63.9 x 69.1 um, 62.5% placed (T02), 69.3% routed (T05) | 297.2 x 376.1 um, spine 8.64 um (E08) |
 | Tile Liberty against flat timing | within 10 ps at SS, TT, FF | up to 186.5 ps apart on the routed engine R03 (F03) | - |
 | Layers | tile M1-M6, engine M1-M7, M8-M9 power | routing check passes (S04) | - |
-| DRC and LVS | no error beyond a stock block's | 0 and pass (S04) | 40,161 routing violations (R03); decks not yet read |
+| DRC and LVS | no error beyond a stock block's | 0 and pass (S04) | 40,161 routing violations (R03), 107 shorts in LVS (S05) |
 | Cells | about 27,000 per tile, 18,000 at the top | 17,161 synthesized (T02) | 34,681 synthesized (E06) |
 
 The tile synthesizes to fewer cells than planned at the largest accepted
