@@ -17,14 +17,14 @@ ended in SIGNOFF PASS. The engine `gemm_engine` has been placed again on a
 taller north band with unbuffered bus wires (E08, -4.3 ps at SS), given a
 scripted clock tree whose register leaves lie within 23 ps (C08: setup
 -82.1 ps at SS, hold -58.4 ps at FF, 49 ps of clock slew), and routed with
-a detailed route bounded at two passes, which leaves tens of thousands of
-rule violations (R03, `runs/engine-routing.rst`). Sign-off on that layout
-(S05) passes placement, macros, grid, antenna, power, corners, crossings,
-the constraint checks and the function checks, and fails routing,
-parasitics, electrical, slack, clocks, IR drop, LVS, structure, equivalence
-and RTL matching. The pictures show the
-routed engine and its placement density, with the 16 tiles, the spine, the
-west macro column and the south band of accumulators, and the routed tile. Open items are listed in
+a detailed route bounded at three passes, which leaves 40,161 rule
+violations (R03, `runs/engine-routing.rst`). Sign-off on that layout (S05)
+passes placement, macros, grid, antenna, power, corners, crossings, the
+constraint checks and the function checks, and fails routing, parasitics,
+electrical, slack, clocks, IR drop, LVS, structure, equivalence and RTL
+matching. The pictures show the routed engine and its placement density,
+with the 16 tiles, the spine, the west macro column and the south band of
+accumulators, and the routed tile. Open items are listed in
 `signoff/pending`, and runs are described in `runs/index.rst`.
 
 The RTL is frozen at commit a7cbe71. A later change to `rtl/` needs a
