@@ -102,6 +102,12 @@ read_verilog $tile_netlist
 link_design gemm_tile
 unset -nocomplain ::timing_model
 set ::clock_tree_built 1
+
+# The port budget helper keeps the engine's referenced input ports by pin
+# handle, which the newly linked tile reuses, so its record is cleared.
+if {[info exists ::clock_arrival::referenced]} {
+    set ::clock_arrival::referenced {}
+}
 read_sdc constraints/gemm_tile.func.sdc
 read_spef $tile_spef
 
