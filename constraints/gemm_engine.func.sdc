@@ -66,9 +66,11 @@ if {[info exists ::SIGNOFF_MODE]} {
     set_max_delay $shift_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
     set_false_path -from [get_ports {rst_n presetn test_mode}] -to [all_outputs]
 
-    # The clock tree feeds the SRAMs about 100 ps ahead of the registers.
-    # Placement sees that offset as an ideal latency on their clock pins.
+    # The clock tree feeds the accumulator SRAMs 200 ps and the other SRAMs
+    # 50 ps ahead of the registers. Placement sees those leads as ideal
+    # latencies on their clock pins.
     if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
-        set_clock_latency -100 [get_pins {*u_macro/clk *u_macro/rclk *u_macro/wclk}]
+        set_clock_latency -50  [get_pins {*u_macro/clk *u_macro/rclk *u_macro/wclk}]
+        set_clock_latency -200 [get_pins {u_back.u_accum.*u_macro/rclk u_back.u_accum.*u_macro/wclk}]
     }
 }

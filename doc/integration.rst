@@ -12,7 +12,7 @@ annan-gemm integration notes
 ``gemm_engine`` is delivered as an ASAP7 hard macro with one core clock
 (``clk``, 1.2 GHz) and one APB clock (``pclk``, 100 MHz). It contains 16
 instances of the hardened tile ``gemm_tile`` and 27 SRAM macros, and its
-outline is planned at about 320 by 350 um. Signals route up to M7 inside the
+outline is 297.216 by 384.750 um. Signals route up to M7 inside the
 engine, and M8 and M9 carry only power. The die places the engine in rows.
 Its function and ports are specified in *annan-gemm engine interface*, and
 its floorplan, clocking and budgets in *annan-gemm engine specification*.
@@ -41,8 +41,8 @@ within 10 ps of flat timing of the assembled array.
 3 Pins
 ======
 
-Activations and weight load enter on the west edge, and APB, ``pclk``, the
-resets and the test ports are on the east edge. Results leave on the south
+Activations, weight load and the core reset ``rst_n`` enter on the west edge,
+and APB, ``pclk``, ``presetn`` and the test ports are on the east edge. Results leave on the south
 edge. The ``clk`` pin sits on the south edge at the foot of the spine between
 tile columns 1 and 2. The vector bus enters on the north edge at the spine and
 leaves on the south edge on the same tracks. The full table is in the
@@ -76,9 +76,9 @@ asynchronous to ``clk``, and the engine synchronizes every crossing. In the
 5 Power
 =======
 
-The engine's supply pins are its M9 straps, with M8 straps below them and M7
-straps over the tiles. The die's grid must land on the M9 straps of every
-engine. Static IR drop inside the engine is held to 3% per rail measured from
+The engine's supply pins are its M9 straps, 1.6 um wide every 5.4 um, with M8
+straps of the same pitch below them and M7 straps over the tiles and SRAMs.
+The die's grid must land on the M9 straps of every engine. Static IR drop inside the engine is held to 3% per rail measured from
 its supply pins, 1.0% in the tile and 2.0% in the engine's own grid, so the
 die's drop up to those pins comes on top of it.
 

@@ -349,6 +349,11 @@ channels. If the nine macros of a half do not fit one row under two tile
 columns, they go in two rows. Weight load enters at the north-west corner and
 fans out along the north band and the west column.
 
+The north band is 30.24 um tall. Its west end holds the weight loader's 1,046
+entry registers and their hold buffers as well as the conveyor entry. The
+4.32 um channel between the west edge and the west column's macros has no
+rows, so that the west pins' wires can pass the macros, which block M1 to M4.
+
 6.3 Pins and layers
 -------------------
 
@@ -357,13 +362,19 @@ The engine's pins sit on the edges given in the following table.
 ========= ===================================================================
 Edge      Ports
 ========= ===================================================================
-West      ``act_*``, ``wl_*``
-East      ``apb_*``, ``pclk``, ``rst_n``, ``presetn``, ``test_mode``,
-          ``scan_en``, ``scan_in``, ``scan_out``
+West      ``act_*``, ``wl_*``, ``rst_n``
+East      ``apb_*``, ``pclk``, ``presetn``, ``test_mode``, ``scan_en``,
+          ``scan_in``, ``scan_out``
 North     ``vb_in_valid``, ``vb_in_data`` at the spine
 South     ``res_*``, ``clk`` at the spine, ``vb_out_valid``, ``vb_out_data``
           at the spine on the tracks of ``vb_in``
 ========= ===================================================================
+
+West and east pins are on M4, north and south pins on M5. The weight load
+pins beside the top down-projection macro are on M6, which crosses the
+macro, and those above it alternate between M4 and M6. ``rst_n`` sits beside
+the token control at the top of tile row 0, next to the core reset
+synchronizer.
 
 Tile signals route on M1 to M6. The engine routes signals up to M7, over the
 tiles too, and uses M8 and M9 only for power.
@@ -404,8 +415,11 @@ macro's clock pin accepts at most 227 ps of slew.
 ---------
 
 The tile's grid is M1 and M2 rails with M5 and M6 straps, and its supply pins
-are the M6 straps. The engine adds M7 straps over the tiles, M8 and M9 straps
-above them, and M5 straps over each SRAM. Decap and fill complete every row.
+are the M6 straps. The engine adds M7 straps every 10.656 um over the tiles
+and bands, and M8 and M9 straps every 5.4 um above them. Each SRAM has M5
+straps every 2.7 um and M7 straps every 4.18 um of its own, since the SRAMs
+draw about three quarters of the engine's power. Decap and fill complete
+every row.
 Static IR drop is analysed with 1.5 mW for each 64x64 macro and 3 mW for the
 256x128 macro. The drops of the tile and the engine add, so the limit per rail
 is divided between the two levels as Section 8 gives.

@@ -26,9 +26,12 @@ proc repair_timing {args} {
 # With M7 as its top layer, the global router treats the tiles as blocked
 # on M7 as well, and the 513 bus wires and every net over the array then
 # crowd the spine (76,000 overflows on the E08 placement). Given M8 at no
-# capacity, it keeps M7 over the tiles open (3,600 overflows, most at the
-# abutted tile pins, which its further iterations cannot remove, so three
-# are made). The detailed router stops at M7.
+# capacity, it keeps M7 over the tiles open. Its first passes still cross
+# the tiles sideways, where no layer is free, with the bus wires' short jogs
+# and the long nets from the pass control to the registers (8,830 overflows
+# after two iterations on the E09 placement). Twenty iterations take them
+# round the array through the bands (865 overflows, 12 minutes on three
+# threads). The detailed router stops at M7.
 rename global_route global_route_strict
 proc global_route {args} {
     foreach net [[ord::get_db_block] getNets] {
@@ -39,35 +42,33 @@ proc global_route {args} {
     set_routing_layers -signal M2-M8 -clock M4-M8
     set_global_routing_layer_adjustment M8 1.0
     if {"-end_incremental" ni $args} {
-        lappend args -congestion_iterations 3
+        lappend args -congestion_iterations 20
     }
     global_route_strict -allow_congestion {*}$args
 }
 
-# The first detailed route of E08 left 74,064 violations after its first
-# pass and 47,943 after the second, at about ten minutes a pass, against
-# 4,273 and 565 in the tile, and would not end within a working day. The
-# engine's detailed route stops after three passes, and the database before
-# it is kept for a later route.
+# Most of the 40,161 violations that three passes left on E08 lay in the
+# weight loader's corner, which the floorplan has since widened. The pass
+# count is still bounded, so that the stage ends within a working session,
+# and the database before the detailed route is kept for a later one.
 rename detailed_route detailed_route_all
 proc detailed_route {args} {
     global top_routing_layer build
     write_db $build/route_global.odb
     set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-    detailed_route_all -droute_end_iter 2 {*}$args
+    detailed_route_all -droute_end_iter 14 {*}$args
 }
 
 # The clock tree's branches were balanced on placement's estimate of the
-# clock wires, which counts every clock wire at M5's resistance. Once
-# global routing has put them on their layers, the tile branch or the
-# register branch, with the SRAMs behind it, takes more buffers at the
-# root where its flops come early, before the design repair.
+# clock wires, which counts every clock wire at M5's resistance. The mean
+# arrivals of the registers and of the tile flops are reported once global
+# routing has put the clock wires on their layers. Buffers added there by
+# odb stopped the parasitics estimate (EST-0104 on E09), so the balance is
+# left to the tree stage.
 set tile_clock_insertion 176
 rename repair_design repair_design_all
 proc repair_design {args} {
     global tile_clock_insertion
-    set block [ord::get_db_block]
-    set clock_net [[$block findBTerm clk] getNet]
     set registers {}
     set tiles {}
     foreach pin [all_registers -clock clk -clock_pins] {
@@ -80,45 +81,7 @@ proc repair_design {args} {
     }
     set registers [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
     set tiles [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles]}]
-    set count [expr {int(round(abs($registers - $tiles) / 16.0))}]
-    puts [format "clock balance at global route: registers %.1f ps, tile flops %.1f ps, %d buffers" $registers $tiles $count]
-    if {$count > 0} {
-        set branches [dict create tile {} other {}]
-        foreach load [$clock_net getITerms] {
-            if {![$load isInputSignal]} {
-                continue
-            }
-            set inst [$load getInst]
-            while {[string match *delay* [$inst getName]]} {
-                foreach next [[[$inst findITerm Y] getNet] getITerms] {
-                    if {[$next isInputSignal]} {
-                        set inst [$next getInst]
-                        break
-                    }
-                }
-            }
-            dict lappend branches [expr {[$inst getName] eq "tile_clock_root" ? "tile" : "other"}] $load
-        }
-        set loads [dict get $branches [expr {$tiles < $registers ? "tile" : "other"}]]
-        set early [[lindex $loads 0] getInst]
-        lassign [$early getLocation] x y
-        set net $clock_net
-        set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-        for {set n 0} {$n < $count} {incr n} {
-            set buffer [odb::dbInst_create $block $master route_clock_delay_$n]
-            set output [odb::dbNet_create $block route_clock_delay_${n}_net]
-            $output setSigType CLOCK
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $output
-            set net $output
-        }
-        foreach load $loads {
-            $load disconnect
-            $load connect $net
-        }
-    }
+    puts [format "clock balance at global route: registers %.1f ps, tile flops %.1f ps" $registers $tiles]
     repair_design_all {*}$args
 }
 

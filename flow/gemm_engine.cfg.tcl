@@ -50,9 +50,11 @@ set edge_channel       4.320
 set macro_halo         2.000
 
 # The north band is the only horizontal path over the array's north half.
-# About 600 nets run along it (weight load and bus entry), and M4 and M6
-# give about 25 usable tracks a micron, so it is at least 21.6 um tall.
-set north_band_height  21.600
+# About 600 nets run along it (weight load and bus entry). Its west end also
+# holds the weight loader's 1,046 entry registers with their hold buffers,
+# which at 21.6 um filled that corner past 70% and left it most of the
+# detailed router's violations, so it is 30.24 um tall.
+set north_band_height  30.240
 
 # The logic of each band is sized at this density, counting about five hold
 # buffers in front of every SRAM input.
@@ -96,12 +98,12 @@ set max_channel            10.0
 
 # Edge of each port, first match wins, and the bus pins that share a track
 set pin_sides {
-    act_*          west    wl_*           west
+    act_*          west    wl_*           west    rst_n          west
     vb_in_*        north
     vb_out_*       south   res_*          south   clk            south
     scan_en        east    scan_in*       east    scan_out*      east
     apb_*          east    pclk           east    presetn        east
-    rst_n          east    test_mode      east
+    test_mode      east
 }
 set pin_twins {
     vb_in_valid    vb_out_valid
@@ -127,15 +129,20 @@ set m6_strap  {strap_width 0.288 strap_spacing 0.096 strap_pitch 5.400 strap_off
 set pdn_pin_layer   M9
 
 # The M6 to M7 and M8 to M9 vias take a cut pitch, since the default arrays
-# break the via spacing rules of the kit's deck.
+# break the via spacing rules of the kit's deck. The SRAMs draw about 8 mW
+# each, three quarters of the engine's power, so M8 and M9 stand every
+# 5.4 um and each SRAM gets M7 straps of its own down to its M6 straps.
+# With M8 and M9 at 21.6 um and no M7 over the SRAMs the drop was 3.1%.
 set pdn_top_straps {
     M7  0.544  0.512  10.656  2.000  M6  {-cut_pitch {0.34 0.08}}
-    M8  1.600  1.600  21.600  2.000  M7  {}
-    M9  1.600  1.600  21.600  2.000  M8  {-cut_pitch 0.114}
+    M8  1.600  1.100  5.400   1.000  M7  {}
+    M9  1.600  1.100  5.400   1.000  M8  {-cut_pitch 0.114}
 }
 set macro_grids {
-    {fakeregfile_64x64 fakeram_256x128}  {M5 0.120 0.072 2.700 0.600}  {M4 M5 {} M5 M6 {}}
-    {gemm_tile}                          {}                            {M6 M7 {-cut_pitch {0.34 0.08}}}
+    {fakeregfile_64x64 fakeram_256x128}  {M5 0.120 0.072 2.700 0.600 M7 0.544 0.512 4.180 0.800}
+        {M4 M5 {} M5 M6 {} M6 M7 {-cut_pitch {0.34 0.08}} M7 M8 {}}
+    {gemm_tile}                          {}
+        {M6 M7 {-cut_pitch {0.34 0.08}}}
 }
 
 # ---------------------------------------------------------------------------

@@ -306,13 +306,18 @@ for {set half 0} {$half < 2} {incr half} {
 # ---------------------------------------------------------------------------
 
 # Free tracks of an edge between low and high, clear of the M5 straps on the
-# north and south edges and of the pins placed so far.
-set taken [dict create west {} east {} north {} south {}]
+# north and south edges, of the M6 straps for M6 pins and of the pins placed
+# so far on the same layer.
+set taken [dict create]
+set track_grid {M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064}}
+set pin_width  {M4 0.024 M5 0.024 M6 0.032}
 
-proc edge_tracks {edge low high} {
-    global m5_strap taken
-    set offset 0.012
-    set pitch 0.048
+proc edge_tracks {edge low high {layer ""}} {
+    global m5_strap m6_strap taken track_grid pin_layer_horizontal pin_layer_vertical core_margin
+    if {$layer eq ""} {
+        set layer [expr {$edge in {north south} ? $pin_layer_vertical : $pin_layer_horizontal}]
+    }
+    lassign [dict get $track_grid $layer] offset pitch
     set blocked {}
     if {$edge in {north south}} {
         dict with m5_strap {
@@ -321,8 +326,21 @@ proc edge_tracks {edge low high} {
             }
         }
     }
-    foreach position [dict get $taken $edge] {
-        lappend blocked [expr {$position - 0.07}] [expr {$position + 0.07}]
+
+    # The grid's offset counts from the core's edge to the first strap's
+    # centre line.
+    if {$layer eq "M6"} {
+        dict with m6_strap {
+            set start [expr {$core_margin + $strap_offset - $strap_width / 2}]
+            for {} {$start < $high} {set start [expr {$start + $strap_pitch}]} {
+                lappend blocked [expr {$start - 0.1}] [expr {$start + 2 * $strap_width + $strap_spacing + 0.1}]
+            }
+        }
+    }
+    if {[dict exists $taken $edge $layer]} {
+        foreach position [dict get $taken $edge $layer] {
+            lappend blocked [expr {$position - 0.07}] [expr {$position + 0.07}]
+        }
     }
     set tracks {}
     for {set n [expr {int(ceil(($low - $offset) / $pitch))}]} {$offset + $n * $pitch <= $high} {incr n} {
@@ -341,8 +359,11 @@ proc edge_tracks {edge low high} {
     return $tracks
 }
 
-proc put_pin {name edge position} {
-    global taken die_width die_height pin_length pin_layer_horizontal pin_layer_vertical
+proc put_pin {name edge position {layer ""}} {
+    global taken die_width die_height pin_length pin_layer_horizontal pin_layer_vertical pin_width
+    if {$layer eq ""} {
+        set layer [expr {$edge in {north south} ? $pin_layer_vertical : $pin_layer_horizontal}]
+    }
     set inset [expr {$pin_length / 2}]
     switch $edge {
         west  { set location [list $inset $position] }
@@ -350,14 +371,18 @@ proc put_pin {name edge position} {
         north { set location [list $position [expr {$die_height - $inset}]] }
         south { set location [list $position $inset] }
     }
+    set width [dict get $pin_width $layer]
     if {$edge in {west east}} {
-        place_pin -pin_name $name -layer $pin_layer_horizontal -location $location \
-            -pin_size [list $pin_length 0.024] -force_to_die_boundary
+        set size [list $pin_length $width]
     } else {
-        place_pin -pin_name $name -layer $pin_layer_vertical -location $location \
-            -pin_size [list 0.024 $pin_length] -force_to_die_boundary
+        set size [list $width $pin_length]
     }
-    dict lappend taken $edge $position
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    set placed {}
+    if {[dict exists $taken $edge $layer]} {
+        set placed [dict get $taken $edge $layer]
+    }
+    dict set taken $edge $layer [linsert $placed end $position]
 }
 
 # Evenly spread pins over the free tracks between low and high
@@ -415,20 +440,41 @@ foreach name $act_data bit [lsearch -all $act_data *] {
     put_pin $name west $y
 }
 
-# Token control at the top of tile row 0, weight load above it and along the
-# north band
+# Token control and the core reset at the top of tile row 0, beside the
+# pass control and the core reset synchronizer. Weight load above it and
+# along the north band.
 set top [expr {[tile_y 0] + $tile_height}]
 set control {}
-foreach port {act_valid act_ready act_slot act_last act_final} {
+foreach port {act_valid act_ready act_slot act_last act_final rst_n} {
     lappend control {*}[bits $port]
 }
 spread_pins $control west [expr {$top - 3.0}] [expr {$top - 0.5}]
 
+# The top down-projection macro blocks M1 to M4 beside the lower part of
+# the weight load pins. Those pins are on M6, which crosses the macro, and
+# the pins above it alternate between M4 and M6 tracks.
 set load {}
 foreach port {wl_tvalid wl_tready wl_tlast wl_tdest wl_tuser wl_tdata} {
     lappend load {*}[bits $port]
 }
-spread_pins $load west [expr {[tile_y 0] + $tile_height / 2}] [expr {$die_height - 1.0}]
+set load_low    [expr {[tile_y 0] + $tile_height / 2}]
+set load_high   [expr {$die_height - 1.0}]
+set macro_clear [expr {[um [[[lindex $down_projection 0] getBBox] yMax]] + $macro_halo}]
+set load_tracks {}
+foreach track [edge_tracks west $load_low $load_high M6] {
+    lappend load_tracks [list $track M6]
+}
+foreach track [edge_tracks west $macro_clear $load_high M4] {
+    lappend load_tracks [list $track M4]
+}
+set load_tracks [lsort -real -index 0 $load_tracks]
+if {[llength $load] > [llength $load_tracks]} {
+    error "[llength $load] weight load pins need more than [llength $load_tracks] tracks"
+}
+foreach name $load i [lsearch -all $load *] {
+    lassign [lindex $load_tracks [expr {int(($i + 0.5) * [llength $load_tracks] / [llength $load])}]] y layer
+    put_pin $name west $y $layer
+}
 
 # ---------------------------------------------------------------------------
 # North and south pins
@@ -480,7 +526,7 @@ for {set r 0} {$r < $tile_rows} {incr r} {
 
 # APB, its clock and reset, and the static inputs beside the south band
 set apb {}
-foreach port {pclk presetn apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata apb_pready apb_pslverr rst_n test_mode scan_en} {
+foreach port {pclk presetn apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata apb_pready apb_pslverr test_mode scan_en} {
     lappend apb {*}[bits $port]
 }
 spread_pins $apb east [expr {$core_margin + 2.0}] [expr {$array_y - 2.0}]
@@ -512,6 +558,33 @@ set register_boxes [dict create \
 # then stand every 25 um of a row on the site grid, from the row's west
 # end, and the columns step around them.
 cut_rows -endcap_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# The channel between the west edge and the west column's macros carries
+# the west pins' wires round the macros, which block M1 to M4. Logic placed
+# in it left those wires no room, so its row pieces and their end caps are
+# removed.
+set west_macros [concat $down_projection [list $up_projection]]
+set channel_top [dbu [expr {[tcl::mathfunc::max {*}[lmap inst $west_macros {um [[$inst getBBox] yMax]}]] + $macro_halo}]]
+set channel_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= [dbu $edge_channel] && [$box yMax] <= $channel_top} {
+        lappend channel_rows $row
+    }
+}
+set channel_top_row [tcl::mathfunc::max {*}[lmap row $channel_rows {[$row getBBox] yMax}]]
+foreach inst [$block getInsts] {
+    set location [$inst getBBox]
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP" &&
+        [$location xMax] <= [dbu $edge_channel] && [$location yMax] <= $channel_top_row} {
+        odb::dbInst_destroy $inst
+    }
+}
+foreach row $channel_rows {
+    odb::dbRow_destroy $row
+}
+set channel_rows [llength $channel_rows]
+puts "west edge channel: $channel_rows row pieces removed"
 
 set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
 set tap_pitch  [expr {floor(25.0 / $site_width) * $site_width}]
@@ -562,6 +635,15 @@ foreach {group patterns} $placed_registers {
 
     set width [um [[$db findMaster SDFHx1_ASAP7_75t_L] getWidth]]
     set pitch [expr {ceil(($width + 2 * $site_width) / $site_width) * $site_width}]
+
+    # A bus stage takes only the rows it needs to spread over the width of
+    # the bus pins, so that each bit runs straight on M7 from stage to stage.
+    # Packed at the spine, the wires jogged sideways over the tiles.
+    if {[string match bus_* $group]} {
+        set spread [expr {max(1, int(2 * $half_span / $pitch))}]
+        set needed [expr {int(ceil([llength $members] / double($spread)))}]
+        set used [lrange $used 0 [expr {min($needed, [llength $used]) - 1}]]
+    }
     set columns [expr {int(($x1 - $x0) / $pitch)}]
     if {[llength $members] > $columns * [llength $used]} {
         error "$group needs [llength $members] places, the box has [expr {$columns * [llength $used]}]"

@@ -376,9 +376,11 @@ if {[info exists spine_width]} {
 
     # Connections are followed through repeaters. One crosses the spine when
     # its ends lie west and east of it within the tile rows and the two tile
-    # columns beside it, or in the north and south bands with a repeater in
-    # the spine between them. Others that join the two halves run around the
-    # array through the bands.
+    # columns beside it. One runs along it when its ends lie in the north and
+    # south bands, both within a tile width of the spine or with a repeater
+    # in the spine between them, as the unrepeated bus wires over the tile
+    # edges do. Others that join the two halves run around the array through
+    # the bands.
     proc pin_xy {term} {
         if {[string match *dbBTerm* $term]} {
             set box [$term getBBox]
@@ -453,7 +455,8 @@ if {[info exists spine_width]} {
                 abs($x - $middle) < $reach && abs($u - $middle) < $reach} {
                 set crossed 1
             }
-            if {$in_spine && (($y >= $rows_y1 && $v <= $rows_y0) || ($y <= $rows_y0 && $v >= $rows_y1))} {
+            set near [expr {abs($x - $middle) < $reach && abs($u - $middle) < $reach}]
+            if {($in_spine || $near) && (($y >= $rows_y1 && $v <= $rows_y0) || ($y <= $rows_y0 && $v >= $rows_y1))} {
                 set bused 1
             }
         }
