@@ -1,20 +1,17 @@
 # ---------------------------------------------------------------------------
-# engine_route.tcl : engine routing with hold repair alone
+# engine_route.tcl : engine routing with design repair alone
 # ---------------------------------------------------------------------------
 
 # The engine's setup misses after the clock tree are the accumulators'
 # read-and-add paths, which repair at routing does not shorten, and a first
 # run of this stage with every repair spent 25 minutes on one thread
-# without reaching detailed routing. Setup repair is therefore skipped, and
-# hold and design repair stay. Hold buffers are capped at 3% of the
-# instances, where the repair stops with an error that is caught.
+# without reaching detailed routing. Setup repair is therefore skipped.
+# Hold repair at this stage updates the global route once for every buffer,
+# and on E10 it ran for 45 minutes without ending, so it is skipped as well:
+# the hold buffers of the tree stage stand, and design repair stays.
 rename repair_timing repair_timing_all
 proc repair_timing {args} {
-    if {"-hold" in $args} {
-        catch {repair_timing_all -max_buffer_percent 3 {*}$args}
-    } else {
-        puts "repair_timing $args: skipped at the engine"
-    }
+    puts "repair_timing $args: skipped at the engine"
 }
 
 # Global routing goes on through overflow, so that the engine reaches a
@@ -56,7 +53,7 @@ proc detailed_route {args} {
     global top_routing_layer build
     write_db $build/route_global.odb
     set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-    detailed_route_all -droute_end_iter 14 {*}$args
+    detailed_route_all -droute_end_iter 2 {*}$args
 }
 
 # The clock tree's branches were balanced on placement's estimate of the
