@@ -7,7 +7,8 @@
 # The tile is signed off first, because the engine is built from its views
 # and its sign-off reads the tile's report.
 signoff: signoff-tile signoff-engine check-reset-x check-floorplan engine-check-floorplan \
-         check-scan-shift-tile check-scan-shift-engine check-flat-timing check-engine-clock
+         check-scan-shift-tile check-scan-shift-engine check-flat-timing check-engine-clock \
+         check-abutted-nets
 
 signoff-tile: $(BUILD)/gemm_tile/final.gds $(BUILD)/gemm_tile/views/gemm_tile.lef
 	signoff run signoff/gemm_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/gemm_tile
@@ -83,3 +84,26 @@ check-engine-clock-bad: $(FLAT_TIMING_INPUTS)
 	@grep -q "^tile .*FAIL" $(BUILD)/flat_timing/clock_bad/SS/clock.txt \
 	    || { echo "check-engine-clock-bad: the tile's tree passed"; exit 1; }
 	@echo "check-engine-clock-bad: failed as expected"
+
+# ---------------------------------------------------------------------------
+# Abutted nets
+# ---------------------------------------------------------------------------
+
+# Sign-off's parasitics check counts the nets between abutted tile pins,
+# which have no wire to extract, as unrouted. This check shows that every
+# unwired signal net of the engine is such a pair.
+.PHONY: check-abutted-nets check-abutted-nets-bad
+
+check-abutted-nets: $(BUILD)/gemm_engine/final.odb
+	BUILD_DIR=$(BUILD)/gemm_engine $(OPENROAD) -log $(BUILD)/gemm_engine/abutted_nets.log \
+	    scripts/abutted_nets.tcl > /dev/null || { tail -n 12 $(BUILD)/gemm_engine/abutted_nets.log; exit 1; }
+	@grep "^\(PASS\|FAIL\|unwired\)" $(BUILD)/gemm_engine/abutted_nets.log
+
+# The bad case strips one routed net of its wire. The check must fail on
+# it, and this target fails if it does not.
+check-abutted-nets-bad: $(BUILD)/gemm_engine/final.odb
+	@BUILD_DIR=$(BUILD)/gemm_engine CHECK_CASE=tests/cases/abutted_nets_bad.tcl $(OPENROAD) \
+	    -log $(BUILD)/gemm_engine/abutted_nets_bad.log scripts/abutted_nets.tcl > /dev/null \
+	    && { echo "check-abutted-nets-bad: the check passed a net without its wire"; exit 1; } || true
+	@grep "^FAIL" $(BUILD)/gemm_engine/abutted_nets_bad.log
+	@echo "check-abutted-nets-bad: failed as expected"

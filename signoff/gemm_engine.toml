@@ -89,9 +89,9 @@ optional  = true
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*", "u_tile_r*c0/scan_in*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement, and the engine's chains then feed the scan inputs of tile column 0"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
 
 # ---------------------------------------------------------------------------
 # Structure
