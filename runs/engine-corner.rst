@@ -130,8 +130,12 @@ the global route once for every buffer and had not ended after 45 minutes,
 so it was stopped and is skipped in the committed script.
 
 The first detailed pass left 19,762 violations, against 74,064 on C08.
-The route was then made again from the saved global route with the
-committed bound of three passes (R04), on 14 threads:
+E10 and its tree were built beside E09, in a second build folder, with the
+commands of the make recipes at commit 3d86a88, and the route stage was
+started the same way. Its stages were then taken into the main build folder
+with stamps for the committed inputs, and finish and GDS ran from make. The
+detailed route was made again from the saved global route with the committed
+bound of three passes (R04), on 14 threads:
 
 ======== ========= ========= =========
 Run      Pass 1    Pass 2    Pass 3
@@ -148,3 +152,74 @@ Corner Setup WNS  Setup TNS   Hold WNS   Hold TNS    Clock slew
 SS     -149.8 ps  -46.1 ns    -95.7 ps   -10.9 ns    64.6 ps
 FF     +81.3 ps   0           -87.7 ps   -16.7 ns    56.4 ps
 ====== ========== =========== ========== =========== =========
+
+Counted in 25 um squares, 2,104 of the 3,444 markers lie west of x = 25 um
+and north of y = 325 um, where the loader's entry registers and their hold
+buffers still fill the rows beside the pins. About 350 lie in rows across
+the west tiles, on the register tree's clock nets that the global router
+left there, and about 700 in the south band among the accumulators and the
+bus's last stages. The corner's cells were not spread further in this
+session: the entries' placement by script along the north band, or an
+earlier clock to those registers that removes the input hold buffers, are
+the next steps.
+
+5 Final database of R04
+=======================
+
+The finish stage added 122,727 fill cells and extracted the routed wires.
+Its report, with the parasitics that the 3,444 open violations allow:
+
+====== ========== =========== ========== =========== ============
+Corner Setup WNS  Setup TNS   Hold WNS   Hold TNS    Clock slew
+====== ========== =========== ========== =========== ============
+SS     -293.3 ps  -76.0 ns    -107.9 ps  -35.3 ns    226.3 ps
+TT     -64.7 ps   -0.1 ns     -58.0 ps   -9.8 ns     222.9 ps
+FF     +62.3 ps   0           -64.2 ps   -15.2 ns    224.0 ps
+====== ========== =========== ========== =========== ============
+
+Against R03 (-202.5 ps, -42.9 ps at FF, 67.3 ps of clock slew) the timing is
+worse. The nets between the two sides of the array that had crossed the
+tiles, where no layer is free, now run round them, the route stage no
+longer repairs hold, and the clock nets that the router left across the
+tiles are among the open violations. Utilization is 75.3% and the SLVT share
+17.4%.
+
+6 Sign-off and own checks on R04
+================================
+
+Sign-off S06 ran on R04 in four parts, each with its own output folder:
+logic, layout, timing and project (S06a), LVS (S06b), function (S06c), and
+equivalence and RTL matching again after an [[inserted]] pattern on tile
+pins was refused (S06d). The DRC deck was left out, since the routed
+database still holds 3,444 violations and the deck takes over 90 minutes.
+
+========== ======== ==========================================================
+Check      Result   Figure or cause
+========== ======== ==========================================================
+ir         pass     1.33% on VDD and 1.23% on VSS (limit 2%), against 3.07%
+                    and 3.31% on R03
+structure  pass     the APB inputs and read-data bits listed under [[allow]]
+routing    open     3,161 rule markers, most in the loader's corner
+lvs        open     124 shorts, VDD to VSS among them
+parasitics open     5,572 unwired nets, all between abutted tile pins
+slack      open     setup -293 ps at SS (loader read pointer to lane 7 SRAM
+                    write data), hold -64 ps at FF, shift hold -487 ps at SS
+clocks     open     port registers up to 72.3 ps from the mean (limit
+                    41.7 ps), clock slew 61.1 ps at TT (limit 60 ps)
+electrical open     468 pins over 320 ps at SS, the unrepeated bus wires at
+                    1.45 ns
+equiv, rtl open     the 16 scan inputs of tile column 0, rewired by stitching;
+                    5 drain registers undecided in rtl
+========== ======== ==========================================================
+
+Size, placement, crossings, grid, macros, power, corners, constrained,
+exceptions, sdc and levels pass in S06a, and design, bench (1.0 rows per
+cycle), coverage, mutants and gatesim in S06c. Goals and record stay open,
+since the run was split.
+
+The scan shift simulation passes all 16 chains of R04 (K03), with the chains
+grouped by clock gate. Flat timing fails (F05): the tile views lie up to
+176.8 ps from flat timing at SS, and the clock report gives an engine
+insertion of 506.1 to 753.5 ps and 166.5 ps of skew at SS, against the
+limits of 595 ps and 100 ps. The own check ``scripts/abutted_nets.tcl``
+passes on R04 and fails as it must on its bad case.

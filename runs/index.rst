@@ -37,6 +37,12 @@ E08    gemm_engine placement    -4.3      -43.6        10.0     ..       ..    2
 C08    gemm_engine clock tree   -82.1     -8,322.5     -58.4    ..       ..    E08 placement
 R03    gemm_engine routing      -171.5    -44,610      -58.5    ..       40,161 three detailed passes
 R03    gemm_engine final        -202.5    -37,100      -42.9    ..       29,864 extracted, 77.3%
+E09    gemm_engine placement    -3.6      -24.0        ..       ..       ..    297 x 385 um
+C09    gemm_engine clock tree   -86.8     -8,192.2     -39.8    ..       ..    E09 placement
+E10    gemm_engine placement    -10.3     -78.6        9.2      ..       ..    297 x 385 um
+C10    gemm_engine clock tree   -95.3     -7,996.7     -34.8    ..       ..    E10 placement
+R04    gemm_engine routing      -149.8    -46,138      -87.7    1,152    3,444 three detailed passes
+R04    gemm_engine final        -293.3    -75,962      -64.2    ..       3,730 extracted, 75.3%
 ====== =========== ============ ========= ============ ======== ======== ===== =================
 
 Function runs are listed in the following table.
@@ -85,4 +91,18 @@ S05    gemm_engine  sign-off on R03 in three parts (logic, layout,      engine-r
 K02    scan_shift   engine R03: 16 chains pass                           engine-routing.rst
 F03    flat_timing  routed engine R03: views up to 186.5 ps from flat,   engine-routing.rst
                     fails; clock part stopped on an SDC error
+F04    flat_timing  clock part on R03 after the SDC fix: engine         engine-corner.rst
+                    insertion up to 711.4 ps, skew 118.2 ps at SS, fails
+I01    gemm_engine  static IR of eight grids on the E09 floorplan,       engine-corner.rst
+                    macro powers of S05: 3.12% to 1.24%
+G04    gemm_engine  global route alone on E09: 8,830 overflows with two  engine-corner.rst
+                    iterations, 865 with twenty
+R04a   gemm_engine  route stage on C09: EST-0104 in the clock balance,  engine-corner.rst
+                    global route -1,878 ps, no database
+S06    gemm_engine  sign-off on R04 in four parts: ir, structure and    engine-corner.rst
+                    16 more pass; routing, lvs, parasitics, slack,
+                    clocks, electrical, equiv, rtl open; drc not run
+K03    scan_shift   engine R04: 16 chains pass                           engine-corner.rst
+F05    flat_timing  routed engine R04: views up to 176.8 ps from flat,   engine-corner.rst
+                    insertion up to 753.5 ps, skew 166.5 ps, fails
 ====== ============ ==================================================== ===========================

@@ -9,23 +9,30 @@ accumulators, the requantizing drain, the APB configuration port and the
 pass-through spine of the vector unit's bus. The engine performs 512 base and
 64 adapter multiply-accumulates per cycle.
 
-![Routed engine gemm_engine, run R03](doc/images/engine_final.png) ![Placed engine gemm_engine, run E08](doc/images/engine_place.png) ![Routed tile gemm_tile, run T05](doc/images/tile_final.png)
+![Routed engine gemm_engine, run R04](doc/images/engine_final.png) ![Placed engine gemm_engine, run E10](doc/images/engine_place.png) ![Routed tile gemm_tile, run T05](doc/images/tile_final.png)
 
 **Status: the tile is signed off, the engine is not.** The tile `gemm_tile`
 has been taken to GDS and hand-off views, and its full sign-off run S04
-ended in SIGNOFF PASS. The engine `gemm_engine` has been placed again on a
-taller north band with unbuffered bus wires (E08, -4.3 ps at SS), given a
-scripted clock tree whose register leaves lie within 23 ps (C08: setup
--82.1 ps at SS, hold -58.4 ps at FF, 49 ps of clock slew), and routed with
-a detailed route bounded at three passes, which leaves 40,161 rule
-violations (R03, `runs/engine-routing.rst`). Sign-off on that layout (S05)
-passes placement, macros, grid, antenna, power, corners, crossings, the
-constraint checks and the function checks, and fails routing, parasitics,
-electrical, slack, clocks, IR drop, LVS, structure, equivalence and RTL
-matching. The pictures show the routed engine and its placement density,
-with the 16 tiles, the spine, the west macro column and the south band of
-accumulators, and the routed tile. Open items are listed in
-`signoff/pending`, and runs are described in `runs/index.rst`.
+ended in SIGNOFF PASS. The engine `gemm_engine` was placed again with the
+weight loader's corner opened up (weight load pins on M6 beside the top
+down-projection macro, no rows between the west edge and the macros, a
+30.24 um north band), scan chains grouped by clock gate, the bus stages
+spread over the bus pins' width and a denser grid (E10, -10.3 ps at SS).
+Routed with twenty global-route iterations and three detailed passes, it
+leaves 3,444 rule violations (R04), against 40,161 on the earlier layout
+R03, most of them still in the loader's corner (`runs/engine-corner.rst`).
+Its extracted timing is worse than R03's (setup -293.3 ps at SS, hold
+-64.2 ps at FF), since nets that had crossed the tiles now go round them
+and the route stage no longer repairs hold. Sign-off on R04 (S06, run in
+four parts) passes IR drop (1.33% against the 2% limit, 3.1% on R03),
+structure, crossings, grid, macros, power, the constraint checks and the
+function checks. Routing, LVS, slack, clocks, electrical, equivalence and RTL
+matching stay open, parasitics stays open on a fault of the check itself,
+and the DRC deck was not run on R04. The pictures show the routed
+engine's clock wires and the placement density, with the 16 tiles, the
+spine, the west macro column and the south band of accumulators, and the
+routed tile. Open items are listed in `signoff/pending`, and runs are
+described in `runs/index.rst`.
 
 The RTL is frozen at commit a7cbe71. A later change to `rtl/` needs a
 reason from a sign-off report, a review finding or a failing test.
@@ -37,17 +44,17 @@ measured figure and the run that gave it. A dash means not yet measured.
 
 | Target | Specification | gemm_tile | gemm_engine |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833.3 ps, setup slack >= 0 | +8.0 ps (S04) | -4.3 ps at placement (E08); -82.1 ps after the clock tree (C08); -202.5 ps extracted after routing (R03) |
-| Hold at FF | slack >= 0 with 8 ps uncertainty | +6.4 ps (S04) | -58.4 ps after the clock tree (C08); -42.9 ps extracted after routing (R03) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833.3 ps, setup slack >= 0 | +8.0 ps (S04) | -10.3 ps at placement (E10); -95.3 ps after the clock tree (C10); -293.3 ps extracted after routing (R04) |
+| Hold at FF | slack >= 0 with 8 ps uncertainty | +6.4 ps (S04) | -34.8 ps after the clock tree (C10); -64.2 ps extracted after routing (R04) |
 | Throughput | >= 0.99 token rows per cycle | 1.0 in the engine bench (S04) | 1.0 (engine bench, M03) |
-| Clock insertion | <= 350 ps tile, <= 595 ps engine | 187 ps at SS (S02) | 612 to 619 ps at SS at global route, tile flops and registers (R02) |
-| Clock skew | <= 80 ps tile, <= 100 ps engine | 17.9 ps (S02) | register leaves within 23 ps at SS with placement parasitics (C08) |
-| Static IR drop | 1.0% tile, 2.0% engine | 0.15% (S02) | 3.07% VDD, 3.31% VSS (S05) |
-| SLVT share | <= 28% of cells | 12.2% (T05) | 15.9% after the clock tree (C08) |
-| Outline | tile near square at 60%, engine rectangle with channels <= 10 um | 63.9 x 69.1 um, 62.5% placed (T02), 69.3% routed (T05) | 297.2 x 376.1 um, spine 8.64 um (E08) |
-| Tile Liberty against flat timing | within 10 ps at SS, TT, FF | up to 186.5 ps apart on the routed engine R03 (F03) | - |
+| Clock insertion | <= 350 ps tile, <= 595 ps engine | 187 ps at SS (S02) | 506.1 to 753.5 ps at SS on R04, tile flops latest (F05) |
+| Clock skew | <= 80 ps tile, <= 100 ps engine | 17.9 ps (S02) | 166.5 ps at SS, 185.4 ps at FF on R04 (F05) |
+| Static IR drop | 1.0% tile, 2.0% engine | 0.15% (S02) | 1.33% VDD, 1.23% VSS on R04 (S06) |
+| SLVT share | <= 28% of cells | 12.2% (T05) | 17.4% routed (R04) |
+| Outline | tile near square at 60%, engine rectangle with channels <= 10 um | 63.9 x 69.1 um, 62.5% placed (T02), 69.3% routed (T05) | 297.2 x 384.8 um, spine 8.64 um (E10), 75.3% routed (R04) |
+| Tile Liberty against flat timing | within 10 ps at SS, TT, FF | up to 176.8 ps apart on the routed engine R04 (F05) | - |
 | Layers | tile M1-M6, engine M1-M7, M8-M9 power | routing check passes (S04) | - |
-| DRC and LVS | no error beyond a stock block's | 0 and pass (S04) | 40,161 routing violations (R03), 107 shorts in LVS (S05) |
+| DRC and LVS | no error beyond a stock block's | 0 and pass (S04) | 3,444 routing violations (R04); 107 shorts in LVS on R03 (S05) |
 | Cells | about 27,000 per tile, 18,000 at the top | 17,161 synthesized (T02) | 34,681 synthesized (E06) |
 
 The tile synthesizes to fewer cells than planned at the largest accepted
@@ -68,15 +75,20 @@ the figures of E06. Sign-off was not repeated on that build.
 
 The `signoff` command is the project's sign-off. The project's own scripts
 cover what it does not measure, as the following table shows. Each has a
-bad case under `tests/cases/` on which it was seen to fail.
+bad case under `tests/cases/` on which it was seen to fail. Sign-off's
+parasitics check counts the 5,572 nets between abutted tile pins, which have
+no wire to extract, as unrouted. That item stays open in `signoff/pending`
+with a reason that starts with `tool:`, and `scripts/abutted_nets.tcl`
+stands in for it.
 
 | Check | Script | State |
 |---|---|---|
 | Four-state reset simulation (Icarus): no control output unknown after reset | `scripts/reset_x.sh` | passes on a7cbe71; fails as it must on `tests/cases/reset_x_bad.patch` |
 | Floorplan, pins, twins, channels, macro orientation, layers, scan chains | `scripts/check_floorplan.tcl` | passes on the tile (T02) and the engine (E03); fails as it must on `tests/cases/check_floorplan_bad.tcl` |
-| Scan shift simulation through every chain | `scripts/scan_shift.sh` | passes on the routed tile (4 chains) and the routed engine R03 (16 chains, K02); fails as it must on `tests/cases/scan_shift_bad.tcl` |
-| Flat timing of the assembled array against the tile's Liberty | `scripts/flat_timing.sh` | fails: the views lie up to 186.5 ps from flat timing on the routed engine R03 (F03), and 23 to 54 ps on earlier databases without engine wires (F01, F02); fails as it must on `tests/cases/flat_timing_bad.awk` |
-| Clock insertion and skew of both levels | `scripts/clock_report.tcl` through `scripts/flat_timing.sh` | tile alone passes (213 ps, 16 ps at SS); on the routed engine R03 the script stopped with an SDC error when it read the tile's SDC after the engine's (F03), so it fails; fails as it must on `tests/cases/clock_report_bad.awk` |
+| Scan shift simulation through every chain | `scripts/scan_shift.sh` | passes on the routed tile (4 chains) and the routed engine R04 (16 chains, K03); fails as it must on `tests/cases/scan_shift_bad.tcl` |
+| Every unwired signal net joins abutted tile pins, in place of sign-off's parasitics check on those nets | `scripts/abutted_nets.tcl` | passes on R04: 5,572 unwired nets, all abutted tile pin pairs; fails as it must on `tests/cases/abutted_nets_bad.tcl` |
+| Flat timing of the assembled array against the tile's Liberty | `scripts/flat_timing.sh` | fails: the views lie up to 176.8 ps from flat timing on the routed engine R04 (F05), 186.5 ps on R03 (F03); fails as it must on `tests/cases/flat_timing_bad.awk` |
+| Clock insertion and skew of both levels | `scripts/clock_report.tcl` through `scripts/flat_timing.sh` | tile alone passes (212.8 ps, 16.4 ps at SS); the engine fails on R04 (F05): insertion up to 753.5 ps and skew 166.5 ps at SS; fails as it must on `tests/cases/clock_report_bad.awk` |
 
 ## Repository
 
