@@ -69,7 +69,10 @@ specification, section Clocks and resets.
 
 The engine has 16 scan chains. Chains 4r to 4r+3 enter tile row r at tile
 column 0 and pass west to east through the four tiles of the row. Scan flops
-are swapped in after the floorplan and stitched after placement.
+are swapped in after the floorplan and stitched after placement. In the
+engine's own part of each chain, the flops behind one clock gate follow each
+other within every 4 um column, which keeps most links inside one branch of
+the clock tree and so spares them hold buffers.
 
 3 Data flow and pipeline
 ========================
