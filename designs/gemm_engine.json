@@ -56,7 +56,8 @@
       "+test=registers",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

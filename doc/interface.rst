@@ -281,6 +281,17 @@ the three bus stages and a handshake in flight in the other domain. The resets
 may overlap in any way. During a core reset the engine drives every tile's
 valid inputs to 0.
 
+8.5 Resets with test_mode at 1
+------------------------------
+
+Sections 8.2 to 8.4 describe functional operation, in which ``test_mode`` is 0.
+With ``test_mode`` at 1, each reset follows its pin in the same cycle, without
+its synchronizer. The core is in reset at every rising edge of ``clk`` at which
+``rst_n`` is sampled low, so ``act_ready``, ``wl_tready`` and ``res_tvalid``
+are 0 from the cycle in which ``rst_n`` falls. The APB side is in reset at
+every rising edge of ``pclk`` at which ``presetn`` is sampled low, and leaves
+it at the first edge that samples ``presetn`` high.
+
 9 Registers
 ===========
 

@@ -67,6 +67,11 @@ the reset clears, with no gate behind the reset tree.
 The behaviour of each reset and its minimum length are given in the interface
 specification, section Clocks and resets.
 
+With ``test_mode`` at 1, the core reset and the APB reset follow ``rst_n`` and
+``presetn`` directly, in the same cycle, without their synchronizers and
+without the core's fanout register, so that test patterns control them.
+``test_mode`` is 0 in functional operation.
+
 The engine has 16 scan chains. Chains 4r to 4r+3 enter tile row r at tile
 column 0 and pass west to east through the four tiles of the row. Scan flops
 are swapped in after the floorplan and stitched after placement. In the
@@ -559,6 +564,8 @@ vector_bus       a counting pattern on the bus through engine resets, each
 registers        the register map, access rules and ``apb_pslverr``
 random           random jobs, bubbles and result stalls
 model_cases      the cases that the reference model writes to ``tests/cases``
+test_mode        ``rst_n`` and ``presetn`` with ``test_mode`` at 1, each taking
+                 effect without its synchronizer's delay
 ================ =============================================================
 
 Sign-off runs the installed ``signoff`` command with

@@ -103,9 +103,11 @@ changes.
 4 Test plan
 ===========
 
-The eleven runs are listed in the following table, with the specification
-section or design review finding that each one covers. Together they take
-about 3 s of simulation on the RTL.
+The twelve runs are listed in the following table, with the specification
+section or design review finding that each one covers. Plain numbers are
+sections of *annan-gemm engine interface*, and numbers marked S are sections
+of *annan-gemm engine specification*. Together they take about 3 s of
+simulation on the RTL.
 
 ===================== ============================================================== ==============
 Run                   Checks                                                         Covers
@@ -138,8 +140,15 @@ test=upproj           An up-projection beat to the slot in use offered in every 
                       second cycle of a final pass and its drain, the same word
                       loaded twice, a beat between the sets of a job, and a beat
                       in the free window between the final set and the final pass.
-test=vector_bus       A counting pattern through a core reset, an APB reset and      R7, 7
-                      both together, every beat exactly three cycles later.
+test=vector_bus       A counting pattern through a core reset, an APB reset and      R7, 7, S3.2,
+                      both together, every beat exactly three cycles later. In the   S3.3, S4
+                      same run a standalone tile, which the bench drives alone,
+                      takes skewed token rows and conveyor beats of every hop
+                      count. A beat of count 2 or more leaves it two cycles later
+                      with its data and bank and its count less 2, and no other
+                      beat leaves. Each row's valid, activation, bank and rotated
+                      adapter weights leave one cycle later, and an idle row
+                      keeps its activation.
 test=registers        Reset values, read and write, unused bits, byte offsets,       9, 10
                       read-only registers, unmapped addresses, BAD_DEST from a
                       tdest 3 beat inside a set, STATUS.JOB and DRAIN, TOKENS,
@@ -150,6 +159,13 @@ test=random +seed=2   shorter or longer), random bubbles, gaps and back-pressure
                       now and then presents another slot for a token.
 test=model_cases      The jobs written by the reference model, compared beat for     3, 6
                       beat with the model and with the scoreboard.
+test=test_mode        With ``test_mode`` at 1 and ``scan_en`` at 0, ``act_ready``,   8.5, S2
+                      ``wl_tready`` and ``res_tvalid`` are 0 in the cycle in which
+                      ``rst_n`` falls after a weight set has raised ``act_ready``.
+                      An ID read set up in the cycle in which ``presetn`` rises
+                      waits two pclk cycles less than the same read with
+                      ``test_mode`` at 0. Register accesses and a job after the core
+                      reset complete as in functional operation.
 ===================== ============================================================== ==============
 
 5 Checks in every run
@@ -170,7 +186,9 @@ Result stream             No ``res_tvalid`` without an expected beat, data and
 Core reset                ``act_ready``, ``wl_tready`` and ``res_tvalid`` are 0
                           from the cycle after the second rising edge that
                           samples ``rst_n`` low until the second edge that
-                          samples it high, and no handshake completes.
+                          samples it high, and no handshake completes. With
+                          ``test_mode`` at 1 the same holds at every rising
+                          edge that samples ``rst_n`` low.
 Pass credit               ``act_ready`` is 1 only after the pass's weight set
                           was taken. It falls only in the cycle after the last
                           token of a pass, and stays 0 for 16 cycles after a
@@ -242,9 +260,10 @@ its valid?                               exception.
 
 The testbench does not cover the following, and each needs another check.
 
-* Scan: ``scan_out`` is not checked, and ``test_mode`` and ``scan_en`` stay at
-  0. The scan shift is to be covered by a simulation of its own, which is
-  not written yet.
+* Scan: ``scan_out`` is not checked, and ``scan_en`` stays at 0.
+  ``test_mode`` is 1 only in ``test=test_mode``, which checks the resets. The
+  scan shift is to be covered by a simulation of its own, which is not
+  written yet.
 * Wrapping: the INT32 wrap of the sums is in the scoreboard and the model, but
   no test runs enough passes to reach it. PASSES is not run past 2^16.
 * Same-cycle events: a STATUS flag set in the cycle of its W1C, and an APB
@@ -261,44 +280,67 @@ The testbench does not cover the following, and each needs another check.
 8 Mutants
 =========
 
-In the mutants run of the engine on commit a7cbe71 with the present
-testbench (out folder ``build/signoff-mut``), the testbench caught 26 of 30
-mutants over the engine and 20 of 20 in its control logic, the same four
-survivors as in the run on the working tree before that commit. In the tile,
-whose mutants act in all 16 tile instances, the run on that earlier working
-tree (``build/bench_survivors/tile_after``) caught 28 of 30 and 17 of 20.
-Both levels meet their bars. The reset value of the result-queue credits no longer
-survives, because ``core_reset`` now stalls the sink through a reset and into
-the next drain.
+The mutants check of each level was run with the present testbench on the
+frozen RTL. In the engine the testbench catches 28 of 30 mutants over all
+modules and 20 of 20 in control logic. In the tile, whose mutants act in all
+16 tile instances of the engine and in the standalone tile of
+``test=vector_bus``, it catches 28 of 30 and 19 of 20. Both levels meet their
+bars. The reset value of the result-queue credits no longer survives in the
+engine, because ``core_reset`` stalls the sink through a reset and into the
+next drain.
 
-None of the survivors in the following table changes a value at the engine's
-ports in functional operation. The testbench sees only those ports, so none
-of its runs can catch them.
+The runs in the following table catch four mutants that survived an earlier
+testbench. The engine's ports show neither tile mutant. A beat of count 1
+leaves with count 7 and reaches no tile row, a beat of count 0 sends a beat
+again to a row that already holds it, and a row valid stuck at 1 only makes
+idle rows reload held operands and recompute sums that no token uses. The
+standalone tile shows both. The two synchronizer mutants act only while
+``test_mode`` is 1, and only ``test=test_mode`` drives it to 1.
 
-============================================ =============================================
-Survivor                                     Why no run fails
-============================================ =============================================
-clock pin of a conveyor bank clock gate      the bank register takes the same data half a
-inverted (``clock_gate.v``, stage B of       cycle early, and no token reads a bank in the
-``u_tile_r0c1``, and stage A at tile level)  cycle in which a write to it lands
-``valid_a`` of a tile conveyor stuck at 1    stage A writes or passes on its last beat
-(``tile_conveyor.v``, ``u_tile_r2c3``)       again in every cycle, with the same data and
-                                             bank, so no bank changes
-``test_mode`` stuck at 0 in the core reset   the fault acts only while ``test_mode`` is
-synchronizer (``reset_sync_ports.v``)        1, and the interface sets it to 0 in
-                                             functional operation, as the testbench does
-``~reset_n`` stuck at 1 in the APB reset     the fault likewise acts only while
-synchronizer (``reset_sync.v``)              ``test_mode`` is 1
-``hops_a[2]`` stuck at 1 in ``forward_a``    stage B also loads beats with count 0, but
-(``tile_conveyor.v``, tile level)            each value in stage B is used at the edge
-                                             after its load, before such a load can
-                                             replace it
-``hops_a[2] | hops_a[1]`` stuck at 1 in      a beat with count 1 leaves with count 7 and
-``wt_valid_out`` (``tile_conveyor.v``, tile  reaches no tile row, and a beat with count 0
-level)                                       sends stage B's last beat again to a row that
-                                             already holds it
-tile ``valid_q`` or ``valid1`` stuck at 1    an idle row reloads held operands and
-(``tile_row.v``, tile level)                 recomputes sums that no valid token uses. The
-                                             held Booth operands save power inside the
-                                             tile and are not visible at the ports
-============================================ =============================================
+============================================ =============== =============================================
+Mutant                                       Run             Check that fails
+============================================ =============== =============================================
+``hops_a[2] | hops_a[1]`` stuck at 1 in      test=vector_bus a beat of count 0 or 1 leaves the tile on
+``wt_valid_out`` (``tile_conveyor.v``)                       ``wt_valid_out`` two cycles later
+``valid_q`` stuck at 1 in row 3              test=vector_bus ``act_valid_out[3]`` is 1 in the cycle after
+(``tile_row.v``)                                             an idle cycle of row 3
+``test_mode`` stuck at 0 as the condition    test=test_mode  ``act_ready`` and ``wl_tready`` are still 1
+of ``port_reset`` in the core reset                          in the cycle in which ``rst_n`` falls
+synchronizer (``reset_sync_ports.v``)
+``~reset_n`` stuck at 1 in the APB reset     test=test_mode  no APB access completes while ``test_mode``
+synchronizer (``reset_sync.v``)                              is 1, so the first one runs into the APB
+                                                             timeout
+============================================ =============== =============================================
+
+The survivors in the following table change no value that the specification
+defines, at any port and in any use that it allows, so no test written from
+the specification can catch them. The engine's draw places tile mutants in
+one tile of the engine, which only the engine's ports show, and leaves the
+standalone tile as written.
+
+============================================ ====== =============================================
+Survivor                                     Level  Why no test catches it
+============================================ ====== =============================================
+clock pin of a conveyor bank clock gate      engine The bank register takes the same beat half a
+inverted (``clock_gate.v``, bank 1 of stage  tile   cycle early. Only a token that reads the bank
+B in ``u_tile_r0c1`` in the engine, bank 0          in the cycle of the write could show it. A
+of stage A in the tile)                             bank is written only while no token reads it
+                                                    (S3.3, interface sections 5.2 and 10), and
+                                                    the specification gives no outcome for such
+                                                    a read.
+``valid_a`` stuck at 1 in ``u_tile_r2c3``    engine Stage A writes or passes on its last beat
+(``tile_conveyor.v``)                               again in every cycle. That beat is the latest
+                                                    for its row pair and bank, so no bank
+                                                    changes.
+``hops_a[2]`` stuck at 1 in ``forward_a``    tile   Stage B also loads beats of count 0. This
+(``tile_conveyor.v``)                               changes ``wt_data_out``, ``wt_bank_out`` and
+                                                    ``wt_hops_out`` only while ``wt_valid_out``
+                                                    is 0, where the specification leaves them
+                                                    open. Each beat in stage B is still written
+                                                    at the edge after its load.
+``valid1`` stuck at 1 in row 0               tile   Row 0 adds again in idle cycles. Row 1 reads
+(``tile_row.v``)                                    row 0's sum only in the cycle after row 0
+                                                    took the same token, which the skew of the
+                                                    rows ensures, so ``psum_out`` and
+                                                    ``apsum_out`` never show the extra sums.
+============================================ ====== =============================================

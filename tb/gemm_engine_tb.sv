@@ -116,6 +116,61 @@ module gemm_engine_tb;
     );
 
     // -----------------------------------------------------------------------
+    // Ports of the standalone tile
+    // -----------------------------------------------------------------------
+
+    // The engine's ports do not show its tiles' east and south pins, so the
+    // tile's forwarding is checked on a second copy that the bench drives.
+    reg  [31:0]  tile_act_in;
+    wire [31:0]  tile_act_out;
+    reg  [3:0]   tile_act_valid_in;
+    wire [3:0]   tile_act_valid_out;
+    reg  [3:0]   tile_act_bank_in;
+    wire [3:0]   tile_act_bank_out;
+    reg  [127:0] tile_adp_in;
+    wire [127:0] tile_adp_out;
+    wire         tile_scan_en_out;
+    wire [3:0]   tile_scan_out;
+    wire [191:0] tile_psum_out;
+    wire [23:0]  tile_apsum_out;
+    reg  [127:0] tile_wt_data_in;
+    wire [127:0] tile_wt_data_out;
+    reg          tile_wt_valid_in;
+    wire         tile_wt_valid_out;
+    reg          tile_wt_bank_in;
+    wire         tile_wt_bank_out;
+    reg  [2:0]   tile_wt_hops_in;
+    wire [2:0]   tile_wt_hops_out;
+
+    gemm_tile tile (
+        .clk           (clk),
+        .act_in        (tile_act_in),
+        .act_out       (tile_act_out),
+        .act_valid_in  (tile_act_valid_in),
+        .act_valid_out (tile_act_valid_out),
+        .act_bank_in   (tile_act_bank_in),
+        .act_bank_out  (tile_act_bank_out),
+        .adp_in        (tile_adp_in),
+        .adp_out       (tile_adp_out),
+        .scan_en_in    (1'b0),
+        .scan_en_out   (tile_scan_en_out),
+        .scan_in       (4'd0),
+        .scan_out      (tile_scan_out),
+        .psum_in       (192'd0),
+        .psum_out      (tile_psum_out),
+        .apsum_in      (24'd0),
+        .apsum_out     (tile_apsum_out),
+        .wt_data_in    (tile_wt_data_in),
+        .wt_data_out   (tile_wt_data_out),
+        .wt_valid_in   (tile_wt_valid_in),
+        .wt_valid_out  (tile_wt_valid_out),
+        .wt_bank_in    (tile_wt_bank_in),
+        .wt_bank_out   (tile_wt_bank_out),
+        .wt_hops_in    (tile_wt_hops_in),
+        .wt_hops_out   (tile_wt_hops_out)
+    );
+
+    // -----------------------------------------------------------------------
     // Run control and bookkeeping
     // -----------------------------------------------------------------------
 
@@ -134,6 +189,7 @@ module gemm_engine_tb;
     integer      checks_registers;
     integer      checks_vector;
     integer      checks_model;
+    integer      checks_tile;
 
     reg  [63:0]  random_state;
     reg  [63:0]  junk_state;
@@ -312,6 +368,18 @@ module gemm_engine_tb;
     reg  [511:0] vector_data_history  [0:3];
     integer      vector_edges;
 
+    // Standalone tile
+    integer      tile_mode;
+    reg          tile_beat_valid  [0:2];
+    reg  [2:0]   tile_beat_hops   [0:2];
+    reg          tile_beat_bank   [0:2];
+    reg  [127:0] tile_beat_data   [0:2];
+    reg  [3:0]   tile_row_valid   [0:1];
+    reg  [3:0]   tile_row_bank    [0:1];
+    reg  [31:0]  tile_row_data    [0:1];
+    reg  [127:0] tile_row_adapter [0:1];
+    reg  [31:0]  tile_act_seen;
+
     // Model cases
     reg          case_mode;
     reg  [527:0] case_weight [0:CASE_DEPTH-1];
@@ -436,13 +504,13 @@ module gemm_engine_tb;
 
     task finish_run;
         begin
-            $display("checks: results %0d, handshakes %0d, ordering %0d, registers %0d, vector bus %0d, model %0d",
+            $display("checks: results %0d, handshakes %0d, ordering %0d, registers %0d, vector bus %0d, model %0d, tile %0d",
                      checks_results, checks_handshake, checks_ordering, checks_registers,
-                     checks_vector, checks_model);
+                     checks_vector, checks_model, checks_tile);
             $display("accepted: tokens %0d, weight beats %0d (up-projection %0d), result beats %0d, jobs %0d, core resets %0d",
                      tokens_accepted, beats_accepted, up_beats_accepted, results_seen, jobs_started, core_resets);
             $display("FIGURE cycles %0d", cycle);
-            if (error_count == 0 && checks_results + checks_registers + checks_vector > 0)
+            if (error_count == 0 && checks_results + checks_registers + checks_vector + checks_tile > 0)
                 $display("BENCH PASS");
             else if (error_count == 0)
                 $display("BENCH FAIL no check ran");
@@ -946,7 +1014,7 @@ module gemm_engine_tb;
         act_fire    = act_valid && (act_ready === 1'b1);
         beat_fire   = wl_tvalid && (wl_tready === 1'b1);
         result_fire = (res_tvalid === 1'b1) && res_tready;
-        reset_window = core_in_reset;
+        reset_window = test_mode ? !rst_n : core_in_reset;
         if (!rst_n)
             reset_age = 0;
         else
@@ -1086,10 +1154,10 @@ module gemm_engine_tb;
         act_fired  = act_fire;
         beat_fired = beat_fire;
 
-        // Synchronizer model of rst_n
+        // Synchronizer model of rst_n, bypassed with test_mode at 1
         sync_second = sync_first;
         sync_first  = rst_n;
-        new_reset   = !sync_second;
+        new_reset   = test_mode ? !rst_n : !sync_second;
         if (new_reset && !core_in_reset) begin
             model_reset;
             checking = 1'b1;
@@ -1181,6 +1249,104 @@ module gemm_engine_tb;
                 end
             end
         end
+    end
+
+    // -----------------------------------------------------------------------
+    // Standalone tile
+    // -----------------------------------------------------------------------
+
+    // Rows follow the token skew, row k one cycle behind row k-1, and the
+    // conveyor carries beats of every hop count.
+    always @(negedge clk) begin : tile_driver
+        reg [31:0] draw;
+
+        if (tile_mode == 0) begin
+            tile_act_valid_in = 4'd0;
+            tile_act_bank_in  = 4'd0;
+            tile_act_in       = 32'd0;
+            tile_adp_in       = 128'd0;
+            tile_wt_valid_in  = 1'b0;
+            tile_wt_bank_in   = 1'b0;
+            tile_wt_hops_in   = 3'd0;
+            tile_wt_data_in   = 128'd0;
+        end else begin
+            draw = random_word(0);
+            tile_act_valid_in = {tile_act_valid_in[2:0], draw[1:0] != 2'd0};
+            tile_act_bank_in  = {tile_act_bank_in[2:0], draw[2]};
+            tile_act_in       = random_word(0);
+            tile_adp_in       = random_128(0);
+            tile_wt_valid_in  = draw[4:3] != 2'd0;
+            tile_wt_bank_in   = draw[5];
+            tile_wt_hops_in   = draw[8:6];
+            tile_wt_data_in   = random_128(0);
+        end
+    end
+
+    always @(posedge clk) begin : tile_monitor
+        integer k;
+        integer row;
+        reg [31:0] adapter;
+
+        // Input history
+        for (k = 2; k >= 1; k = k - 1) begin
+            tile_beat_valid[k] = tile_beat_valid[k-1];
+            tile_beat_hops[k]  = tile_beat_hops[k-1];
+            tile_beat_bank[k]  = tile_beat_bank[k-1];
+            tile_beat_data[k]  = tile_beat_data[k-1];
+        end
+        tile_beat_valid[0]  = tile_wt_valid_in;
+        tile_beat_hops[0]   = tile_wt_hops_in;
+        tile_beat_bank[0]   = tile_wt_bank_in;
+        tile_beat_data[0]   = tile_wt_data_in;
+        tile_row_valid[1]   = tile_row_valid[0];
+        tile_row_bank[1]    = tile_row_bank[0];
+        tile_row_data[1]    = tile_row_data[0];
+        tile_row_adapter[1] = tile_row_adapter[0];
+        tile_row_valid[0]   = tile_act_valid_in;
+        tile_row_bank[0]    = tile_act_bank_in;
+        tile_row_data[0]    = tile_act_in;
+        tile_row_adapter[0] = tile_adp_in;
+
+        if (tile_mode != 0) begin
+
+            // Conveyor, two stages per tile
+            checks_tile = checks_tile + 1;
+            if (tile_beat_valid[2] && tile_beat_hops[2] >= 3'd2) begin
+                if (tile_wt_valid_out !== 1'b1 || tile_wt_hops_out !== tile_beat_hops[2] - 3'd2
+                    || tile_wt_bank_out !== tile_beat_bank[2] || tile_wt_data_out !== tile_beat_data[2])
+                    report_error($sformatf("tile conveyor: out valid %b count %0d bank %b data %h, expected valid 1 count %0d bank %b data %h",
+                                           tile_wt_valid_out, tile_wt_hops_out, tile_wt_bank_out, tile_wt_data_out[63:0],
+                                           tile_beat_hops[2] - 3'd2, tile_beat_bank[2], tile_beat_data[2][63:0]));
+            end else if (tile_wt_valid_out !== 1'b0) begin
+                if (tile_beat_valid[2])
+                    report_error($sformatf("tile conveyor: out valid %b two cycles after a beat of count %0d, which this tile writes",
+                                           tile_wt_valid_out, tile_beat_hops[2]));
+                else
+                    report_error($sformatf("tile conveyor: out valid %b two cycles after no beat", tile_wt_valid_out));
+            end
+
+            // Rows, one register per tile
+            for (row = 0; row < 4; row = row + 1) begin
+                checks_tile = checks_tile + 1;
+                adapter = tile_row_adapter[1][32*row +: 32];
+                if (tile_act_valid_out[row] !== tile_row_valid[1][row])
+                    report_error($sformatf("tile row %0d: act_valid_out %b, expected %b from one cycle earlier",
+                                           row, tile_act_valid_out[row], tile_row_valid[1][row]));
+                else if (tile_row_valid[1][row]) begin
+                    if (tile_act_out[8*row +: 8] !== tile_row_data[1][8*row +: 8]
+                        || tile_act_bank_out[row] !== tile_row_bank[1][row]
+                        || tile_adp_out[32*row +: 32] !== {adapter[7:0], adapter[31:8]})
+                        report_error($sformatf("tile row %0d: act %h bank %b adapter %h, expected %h %b %h",
+                                               row, tile_act_out[8*row +: 8], tile_act_bank_out[row],
+                                               tile_adp_out[32*row +: 32], tile_row_data[1][8*row +: 8],
+                                               tile_row_bank[1][row], {adapter[7:0], adapter[31:8]}));
+                end else if (tile_act_out[8*row +: 8] !== tile_act_seen[8*row +: 8]) begin
+                    report_error($sformatf("tile row %0d: idle row changed act_out from %h to %h",
+                                           row, tile_act_seen[8*row +: 8], tile_act_out[8*row +: 8]));
+                end
+            end
+        end
+        tile_act_seen = tile_act_out;
     end
 
     // -----------------------------------------------------------------------
@@ -1561,9 +1727,9 @@ module gemm_engine_tb;
     // Resets
     // -----------------------------------------------------------------------
 
-    task begin_core_reset;
+    // rst_n falls at the next falling edge
+    task lower_rst_n;
         begin
-            @(posedge clk);
             rst_n_target = 1'b0;
             flush_request = 1'b1;
             sets_pushed = 0;
@@ -1571,6 +1737,13 @@ module gemm_engine_tb;
             pushed_pairs[1] = 8'd0;
             pushed_slots[0] = 32'd0;
             pushed_slots[1] = 32'd0;
+        end
+    endtask
+
+    task begin_core_reset;
+        begin
+            @(posedge clk);
+            lower_rst_n;
             @(posedge clk);
         end
     endtask
@@ -2180,6 +2353,7 @@ module gemm_engine_tb;
     task test_vector_bus;
         begin
             vector_mode = 2;
+            tile_mode = 1;
             wait_cycles(40);
             core_reset(reset_cycles);
             wait_cycles(20);
@@ -2410,6 +2584,92 @@ module gemm_engine_tb;
     endtask
 
     // -----------------------------------------------------------------------
+    // Test: resets with test_mode at 1
+    // -----------------------------------------------------------------------
+
+    // Wait states of an ID read that is set up in the pclk cycle in which
+    // presetn rises after a reset of minimum length
+    task read_after_apb_reset;
+        output integer waits;
+        begin
+            @(posedge pclk);
+            presetn_target = 1'b0;
+            wait_pclk(reset_pclk_cycles);
+            apb_issue(1'b0, ADDR_ID, 32'd0);
+            presetn_target = 1'b1;
+            apb_wait;
+            waits = apb_waits;
+            checks_registers = checks_registers + 1;
+            if (apb_aborted || apb_error !== 1'b0 || apb_data !== ID_VALUE)
+                report_error($sformatf("ID read right after presetn: %h with apb_pslverr %b", apb_data, apb_error));
+        end
+    endtask
+
+    task test_test_mode;
+        integer functional_waits;
+        integer direct_waits;
+        integer start;
+        integer fall;
+        integer slot;
+        reg [31:0] pool;
+        begin
+            slot = 12;
+            pool = 32'd1 << slot;
+
+            // APB reset behind its synchronizer
+            read_after_apb_reset(functional_waits);
+
+            // Scan capture
+            @(negedge clk);
+            test_mode = 1'b1;
+            wait_cycles(8);
+
+            // APB reset straight from presetn. The same read then waits two
+            // pclk cycles less, the delay of the two synchronizer stages.
+            read_after_apb_reset(direct_waits);
+            checks_registers = checks_registers + 1;
+            if (functional_waits - direct_waits != 2)
+                report_error($sformatf("ID read right after presetn: %0d wait states with test_mode at 1 and %0d at 0, expected 2 fewer at 1",
+                                       direct_waits, functional_waits));
+            apb_write(ADDR_SHIFT + 4*slot, 5'h09);
+            apb_read_check(ADDR_SHIFT + 4*slot, 5'h09);
+
+            // Core reset straight from rst_n, cutting a pass credit
+            push_up_slot(slot);
+            plan_slots(pool);
+            push_set(8'hFF, pool);
+            start = cycle;
+            while (act_ready !== 1'b1) begin
+                @(posedge clk);
+                if (cycle - start > 400)
+                    fatal("act_ready did not rise after the weight set");
+            end
+            lower_rst_n;
+            @(posedge clk);
+            fall = cycle;
+            checks_handshake = checks_handshake + 1;
+            if (act_ready !== 1'b0 || wl_tready !== 1'b0 || res_tvalid !== 1'b0)
+                report_error($sformatf("act_ready %b wl_tready %b res_tvalid %b in the cycle in which rst_n fell with test_mode at 1, expected 0",
+                                       act_ready, wl_tready, res_tvalid));
+
+            // First job after the reset
+            push_up_slot(slot);
+            plan_slots(pool);
+            push_set(8'hFF, pool);
+            end_core_reset(fall, reset_cycles);
+            wait_pclk(4);
+            apb_read_check(ADDR_SHIFT + 4*slot, 32'd0);
+            apb_write(ADDR_SHIFT + 4*slot, 5'h06);
+            push_pass(3, 1'b1, 1'b1, pool, 0);
+            wait_idle(1500);
+
+            @(negedge clk);
+            test_mode = 1'b0;
+            wait_cycles(8);
+        end
+    endtask
+
+    // -----------------------------------------------------------------------
     // Main sequence
     // -----------------------------------------------------------------------
 
@@ -2481,6 +2741,7 @@ module gemm_engine_tb;
         checks_registers = 0;
         checks_vector = 0;
         checks_model = 0;
+        checks_tile = 0;
         command_head = 0;
         command_tail = 0;
         token_head = 0;
@@ -2503,6 +2764,20 @@ module gemm_engine_tb;
             job_choice[i] = 0;
         vector_edges = 0;
         vector_count = 32'd0;
+        tile_mode = 0;
+        for (i = 0; i < 3; i = i + 1) begin
+            tile_beat_valid[i] = 1'b0;
+            tile_beat_hops[i] = 3'd0;
+            tile_beat_bank[i] = 1'b0;
+            tile_beat_data[i] = 128'd0;
+        end
+        for (i = 0; i < 2; i = i + 1) begin
+            tile_row_valid[i] = 4'd0;
+            tile_row_bank[i] = 4'd0;
+            tile_row_data[i] = 32'd0;
+            tile_row_adapter[i] = 128'd0;
+        end
+        tile_act_seen = 32'd0;
         act_fired = 1'b0;
         beat_fired = 1'b0;
         sink_mode = 0;
@@ -2597,6 +2872,8 @@ module gemm_engine_tb;
             test_random;
         else if (test_name == "model_cases")
             test_model_cases;
+        else if (test_name == "test_mode")
+            test_test_mode;
         else
             fatal($sformatf("unknown test %s", test_name));
 
