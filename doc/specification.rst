@@ -361,6 +361,9 @@ The north band is 30.24 um tall. Its west end holds the weight loader's 1,046
 entry registers and their hold buffers as well as the conveyor entry. The
 4.32 um channel between the west edge and the west column's macros has no
 rows, so that the west pins' wires can pass the macros, which block M1 to M4.
+Global placement keeps the logic west of x = 45 um and north of y = 325 um at
+35% density, so that the port buffers and hold buffers added later find room
+beside the weight load pins.
 
 6.3 Pins and layers
 -------------------
@@ -418,6 +421,15 @@ other SRAMs feed registers straight from the read and lead by 50 ps, which
 covers most of the 55 ps of hold at their inputs. The writes, which come
 straight from registers, have several hundred picoseconds to spare. The
 macro's clock pin accepts at most 227 ps of slew.
+
+The tree stage balances these leaves on the placement's estimate of the
+clock wires, and routing moves them apart again. An ECO stage on the routed
+database therefore reads the extracted wires, takes the 90th percentile of
+the register leaves' mean arrivals at SS as the target, and delays every
+leaf that lies more than 8 ps ahead of its target (the register target, the
+tile flops at their pin plus 176 ps, each SRAM its lead ahead) by buffers in
+front of its driver. The same stage then repairs setup by sizing and hold by
+delay buffers, and routes the design again.
 
 7.2 Power
 ---------

@@ -334,6 +334,18 @@ puts "leaf slew: [dict size $slow_nets] nets split behind $split_buffers buffers
 detailed_placement
 
 # ---------------------------------------------------------------------------
+# Long clock wires
+# ---------------------------------------------------------------------------
+
+# The timing stage buffers the long clock wires, which took about 70 ps
+# off the SRAM branch after it had been balanced (C10). They are buffered
+# here, ahead of the balance. The estimate is made again first, since the
+# buffers added by odb above stop the repair with EST-0104 otherwise.
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
+# ---------------------------------------------------------------------------
 # Branch balance
 # ---------------------------------------------------------------------------
 

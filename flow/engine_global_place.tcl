@@ -56,7 +56,13 @@ proc global_placement {args} {
         [[$inverter findITerm Y] getNet] setDoNotTouch 1
     }
 
+    # The weight loader's corner held 2,104 of R04's 3,444 routing
+    # violations, packed with port buffers and hold buffers added after
+    # this placement. Its logic is placed at a lower density, and the
+    # blockage goes again before legalization.
+    set corner [create_blockage -region {0 325 45 384.75} -max_density 35]
     global_placement_all {*}$args
+    odb::dbBlockage_destroy $corner
 
     foreach pair $drivers {
         [lindex $pair 0] setPlacementStatus PLACED
