@@ -57,6 +57,11 @@ gemm_engine_CTS_INPUTS := $(BUILD)/gemm_engine/cts_tree.odb
 gemm_tile_ROUTE    := route
 gemm_engine_ROUTE  := engine_route
 gemm_engine_ROUTE_SOURCED := flow/route.tcl
+gemm_tile_FINISH_FROM   := route
+gemm_tile_FINISH        := finish
+gemm_engine_FINISH_FROM := eco
+gemm_engine_FINISH      := engine_finish
+gemm_engine_FINISH_SOURCED := flow/finish.tcl
 
 setup_files = flow/setup.tcl flow/$(1).cfg.tcl $(wildcard constraints/$(1).*.sdc)
 
@@ -111,8 +116,8 @@ $(BUILD)/$(1)/cts.inputs: $(BUILD)/$(1)/place.odb $($(1)_CTS_INPUTS) FORCE
 $(BUILD)/$(1)/route.inputs: $(BUILD)/$(1)/cts.odb FORCE
 	@scripts/stamp.sh $$@ $$< $(call setup_files,$(1)) flow/$($(1)_ROUTE).tcl flow/stage_report.tcl $($(1)_ROUTE_SOURCED)
 
-$(BUILD)/$(1)/finish.inputs: $(BUILD)/$(1)/route.odb FORCE
-	@scripts/stamp.sh $$@ $$< $(call setup_files,$(1)) flow/finish.tcl flow/stage_report.tcl
+$(BUILD)/$(1)/finish.inputs: $(BUILD)/$(1)/$($(1)_FINISH_FROM).odb FORCE
+	@scripts/stamp.sh $$@ $$< $(call setup_files,$(1)) flow/$($(1)_FINISH).tcl flow/stage_report.tcl $($(1)_FINISH_SOURCED)
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.inputs
 	$$(call run_openroad,$(1),$($(1)_CTS))
@@ -121,7 +126,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.inputs
 	$$(call run_openroad,$(1),$($(1)_ROUTE))
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/finish.inputs
-	$$(call run_openroad,$(1),finish)
+	$$(call run_openroad,$(1),$($(1)_FINISH))
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds.py $($(1)_MACRO_LEFS) $($(1)_MACRO_GDS)
 	@echo "== $(1) gds"
@@ -155,6 +160,14 @@ $(BUILD)/gemm_engine/cts_tree.inputs: $(BUILD)/gemm_engine/place.odb FORCE
 $(BUILD)/gemm_engine/cts_tree.odb: $(BUILD)/gemm_engine/cts_tree.inputs
 	$(call run_openroad,gemm_engine,engine_clock_tree)
 
+# The engine's ECO stage balances the clock leaves and repairs hold on the
+# routed wires, and the finish stage starts from its database.
+$(BUILD)/gemm_engine/eco.inputs: $(BUILD)/gemm_engine/route.odb FORCE
+	@scripts/stamp.sh $@ $< $(call setup_files,gemm_engine) flow/engine_eco.tcl flow/eco.tcl
+
+$(BUILD)/gemm_engine/eco.odb: $(BUILD)/gemm_engine/eco.inputs
+	$(call run_openroad,gemm_engine,engine_eco)
+
 # ---------------------------------------------------------------------------
 # Stage targets
 # ---------------------------------------------------------------------------
@@ -162,7 +175,7 @@ $(BUILD)/gemm_engine/cts_tree.odb: $(BUILD)/gemm_engine/cts_tree.inputs
 .PHONY: tile-synth tile-floorplan tile-pdn tile-global_place tile-place tile-views
 .PHONY: tile-cts tile-route tile-final tile-gds views
 .PHONY: engine-synth engine-floorplan engine-pdn engine-global_place engine-place
-.PHONY: engine-cts engine-route engine-final engine-gds
+.PHONY: engine-cts engine-route engine-eco engine-final engine-gds
 
 tile-synth:          $(BUILD)/gemm_tile/synth.v
 tile-floorplan:      $(BUILD)/gemm_tile/floorplan.odb
@@ -183,6 +196,7 @@ engine-global_place: $(BUILD)/gemm_engine/global_place.odb
 engine-place:        $(BUILD)/gemm_engine/place.odb $(BUILD)/gemm_engine/place.png
 engine-cts:          $(BUILD)/gemm_engine/cts.odb
 engine-route:        $(BUILD)/gemm_engine/route.odb
+engine-eco:          $(BUILD)/gemm_engine/eco.odb
 engine-final:        $(BUILD)/gemm_engine/final.odb $(BUILD)/gemm_engine/final.png
 engine-gds:          $(BUILD)/gemm_engine/final.gds
 

@@ -56,6 +56,17 @@ proc detailed_route {args} {
     detailed_route_all -droute_end_iter 2 {*}$args
 }
 
+# The global router's data is gone after the detailed route on the engine
+# (EST-0005 in the stage's report on E11), so the report's parasitics come
+# from the placement there.
+rename estimate_parasitics estimate_parasitics_all
+proc estimate_parasitics {args} {
+    if {"-global_routing" in $args && [info exists ::violations]} {
+        set args [lreplace $args [lsearch $args -global_routing] [lsearch $args -global_routing] -placement]
+    }
+    estimate_parasitics_all {*}$args
+}
+
 # The clock tree's branches were balanced on placement's estimate of the
 # clock wires, which counts every clock wire at M5's resistance. The mean
 # arrivals of the registers and of the tile flops are reported once global
