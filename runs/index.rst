@@ -43,6 +43,11 @@ E10    gemm_engine placement    -10.3     -78.6        9.2      ..       ..    2
 C10    gemm_engine clock tree   -95.3     -7,996.7     -34.8    ..       ..    E10 placement
 R04    gemm_engine routing      -149.8    -46,138      -87.7    1,152    3,444 three detailed passes
 R04    gemm_engine final        -293.3    -75,962      -64.2    ..       3,730 extracted, 75.3%
+X02    gemm_engine ECO routing  -92.7     -2,842       -78.1    1,857    10,519 ECO on R04, own estimate
+R04e   gemm_engine final        -173.1    -24,515      -102.6   ..       10,667 extracted, 75.7%
+E11    gemm_engine placement    -9.5      -26.8        9.2      ..       ..    297 x 385 um
+C11    gemm_engine clock tree   -75.9     -10,702      2.6      ..       ..    E11 placement
+R05    gemm_engine routing      -349.5    -150,168     -192.8   1,161    1,909 three detailed passes, extracted
 ====== =========== ============ ========= ============ ======== ======== ===== =================
 
 Function runs are listed in the following table.
@@ -105,4 +110,18 @@ S06    gemm_engine  sign-off on R04 in four parts: ir, structure and    engine-c
 K03    scan_shift   engine R04: 16 chains pass                           engine-corner.rst
 F05    flat_timing  routed engine R04: views up to 176.8 ps from flat,   engine-corner.rst
                     insertion up to 753.5 ps, skew 166.5 ps, fails
+X01    gemm_engine  ECO on R04 with an incremental global route: 1.99   engine-eco.rst
+                    million violations at 70% of the first detailed
+                    pass, stopped
+D01    gemm_engine  one detailed pass on the unchanged R04: wires kept,  engine-eco.rst
+                    3,030 violations
+X02a   gemm_engine  ECO on R04 with hold before setup: sizing took hold  engine-eco.rst
+                    back to -62.4 ps, stopped at global route
+K04    scan_shift   engine R04e: 16 chains pass                          engine-eco.rst
+F06    flat_timing  R04e: views up to 172.4 ps from flat, insertion up   engine-eco.rst
+                    to 736.0 ps, skew 171.2 ps, fails
+S07    gemm_engine  full sign-off on R04e in one run with --record: 19   engine-eco.rst
+                    pass; routing, drc, lvs, slack, clocks, electrical,
+                    equiv, rtl, parasitics open; goals and record failed
+                    only on their stale pending rows
 ====== ============ ==================================================== ===========================

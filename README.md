@@ -9,30 +9,36 @@ accumulators, the requantizing drain, the APB configuration port and the
 pass-through spine of the vector unit's bus. The engine performs 512 base and
 64 adapter multiply-accumulates per cycle.
 
-![Routed engine gemm_engine, run R04](doc/images/engine_final.png) ![Placed engine gemm_engine, run E10](doc/images/engine_place.png) ![Routed tile gemm_tile, run T05](doc/images/tile_final.png)
+![Routed engine gemm_engine, run R04e](doc/images/engine_final.png) ![Placed engine gemm_engine, run E11](doc/images/engine_place.png) ![Routed tile gemm_tile, run T05](doc/images/tile_final.png)
 
 **Status: the tile is signed off, the engine is not.** The tile `gemm_tile`
 has been taken to GDS and hand-off views, and its full sign-off run S04
-ended in SIGNOFF PASS. The engine `gemm_engine` was placed again with the
-weight loader's corner opened up (weight load pins on M6 beside the top
-down-projection macro, no rows between the west edge and the macros, a
-30.24 um north band), scan chains grouped by clock gate, the bus stages
-spread over the bus pins' width and a denser grid (E10, -10.3 ps at SS).
-Routed with twenty global-route iterations and three detailed passes, it
-leaves 3,444 rule violations (R04), against 40,161 on the earlier layout
-R03, most of them still in the loader's corner (`runs/engine-corner.rst`).
-Its extracted timing is worse than R03's (setup -293.3 ps at SS, hold
--64.2 ps at FF), since nets that had crossed the tiles now go round them
-and the route stage no longer repairs hold. Sign-off on R04 (S06, run in
-four parts) passes IR drop (1.33% against the 2% limit, 3.1% on R03),
-structure, crossings, grid, macros, power, the constraint checks and the
-function checks. Routing, LVS, slack, clocks, electrical, equivalence and RTL
-matching stay open, parasitics stays open on a fault of the check itself,
-and the DRC deck was not run on R04. The pictures show the routed
-engine's clock wires and the placement density, with the 16 tiles, the
-spine, the west macro column and the south band of accumulators, and the
-routed tile. Open items are listed in `signoff/pending`, and runs are
-described in `runs/index.rst`.
+ended in SIGNOFF PASS. The engine `gemm_engine` now has an ECO stage after
+routing (`flow/engine_eco.tcl`), which balances the clock leaves again on
+the extracted wires, repairs setup by sizing and hold by delay buffers, and
+routes the design again. On the routed layout R04 it took setup at SS from
+-293.3 ps to -173.1 ps (R04e), but its hold buffers filled the weight
+loader's corner, so that the detailed route left 10,519 violations against
+3,444, and hold at FF stays at -102.6 ps on the feeder's SRAM inputs. A new
+placement with the corner at 35% density in global placement (E11) routed
+with 1,909 violations and 70 in the corner (R05), but its register tree left
+a branch across the tiles 200 ps late. The full sign-off run S07 on R04e,
+in one run with `--record`, passes placement, size, design, structure,
+crossings, grid, coverage, bench, corners, macros, gatesim, power, IR drop,
+the constraint checks and mutants, and leaves routing, LVS, slack, clocks,
+electrical, DRC, equivalence and RTL matching open (`runs/engine-eco.rst`).
+Goals and record passed their own items, and the run ended in SIGNOFF FAIL
+only on two stale rows of the pending list, which are now removed. Its
+figures stand in `runs/signoff.csv`. Parasitics stays open on a fault of
+the check itself, retried with signoff 1.6d. The pictures show the
+routed engine R04e with its clock wires, the placement density of E11 with
+the 16 tiles, the spine, the west macro column and the south band of
+accumulators, and the routed tile. Open items are listed in
+`signoff/pending`, and runs are described in `runs/index.rst`. R04e was
+built by the placement and tree stages of commit c35f8be and the ECO stage
+of commit df313eb. The committed flow places the engine as E11 does, so a
+clean build now leads to the R05 layout with the ECO stage on it, which has
+not been finished or signed off yet.
 
 The RTL is frozen at commit a7cbe71. A later change to `rtl/` needs a
 reason from a sign-off report, a review finding or a failing test.
@@ -44,17 +50,17 @@ measured figure and the run that gave it. A dash means not yet measured.
 
 | Target | Specification | gemm_tile | gemm_engine |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833.3 ps, setup slack >= 0 | +8.0 ps (S04) | -10.3 ps at placement (E10); -95.3 ps after the clock tree (C10); -293.3 ps extracted after routing (R04) |
-| Hold at FF | slack >= 0 with 8 ps uncertainty | +6.4 ps (S04) | -34.8 ps after the clock tree (C10); -64.2 ps extracted after routing (R04) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833.3 ps, setup slack >= 0 | +8.0 ps (S04) | -9.5 ps at placement (E11); -75.9 ps after the clock tree (C11); -173.1 ps extracted after the ECO (R04e, S07) |
+| Hold at FF | slack >= 0 with 8 ps uncertainty | +6.4 ps (S04) | +2.6 ps after the clock tree (C11); -102.6 ps extracted after the ECO (R04e, S07) |
 | Throughput | >= 0.99 token rows per cycle | 1.0 in the engine bench (S04) | 1.0 (engine bench, M03) |
-| Clock insertion | <= 350 ps tile, <= 595 ps engine | 187 ps at SS (S02) | 506.1 to 753.5 ps at SS on R04, tile flops latest (F05) |
-| Clock skew | <= 80 ps tile, <= 100 ps engine | 17.9 ps (S02) | 166.5 ps at SS, 185.4 ps at FF on R04 (F05) |
-| Static IR drop | 1.0% tile, 2.0% engine | 0.15% (S02) | 1.33% VDD, 1.23% VSS on R04 (S06) |
-| SLVT share | <= 28% of cells | 12.2% (T05) | 17.4% routed (R04) |
-| Outline | tile near square at 60%, engine rectangle with channels <= 10 um | 63.9 x 69.1 um, 62.5% placed (T02), 69.3% routed (T05) | 297.2 x 384.8 um, spine 8.64 um (E10), 75.3% routed (R04) |
-| Tile Liberty against flat timing | within 10 ps at SS, TT, FF | up to 176.8 ps apart on the routed engine R04 (F05) | - |
+| Clock insertion | <= 350 ps tile, <= 595 ps engine | 187 ps at SS (S02) | 487.4 to 736.0 ps at SS on R04e, tile flops latest (F06) |
+| Clock skew | <= 80 ps tile, <= 100 ps engine | 17.9 ps (S02) | 171.2 ps at SS, 176.1 ps at FF on R04e (F06) |
+| Static IR drop | 1.0% tile, 2.0% engine | 0.15% (S02) | 1.33% VDD, 1.23% VSS on R04e (S07) |
+| SLVT share | <= 28% of cells | 12.2% (T05) | 17.5% routed (R04e) |
+| Outline | tile near square at 60%, engine rectangle with channels <= 10 um | 63.9 x 69.1 um, 62.5% placed (T02), 69.3% routed (T05) | 297.2 x 384.8 um, spine 8.64 um (E11), 75.7% routed (R04e) |
+| Tile Liberty against flat timing | within 10 ps at SS, TT, FF | up to 172.4 ps apart on the engine R04e (F06) | - |
 | Layers | tile M1-M6, engine M1-M7, M8-M9 power | routing check passes (S04) | - |
-| DRC and LVS | no error beyond a stock block's | 0 and pass (S04) | 3,444 routing violations (R04); 107 shorts in LVS on R03 (S05) |
+| DRC and LVS | no error beyond a stock block's | 0 and pass (S04) | 10,519 routing violations (R04e), 1,909 (R05); deck 1,498 violations in 234 of 1,170 windows and 137 shorts in LVS on R04e (S07) |
 | Cells | about 27,000 per tile, 18,000 at the top | 17,161 synthesized (T02) | 34,681 synthesized (E06) |
 
 The tile synthesizes to fewer cells than planned at the largest accepted
@@ -85,10 +91,10 @@ stands in for it.
 |---|---|---|
 | Four-state reset simulation (Icarus): no control output unknown after reset | `scripts/reset_x.sh` | passes on a7cbe71; fails as it must on `tests/cases/reset_x_bad.patch` |
 | Floorplan, pins, twins, channels, macro orientation, layers, scan chains | `scripts/check_floorplan.tcl` | passes on the tile (T02) and the engine (E03); fails as it must on `tests/cases/check_floorplan_bad.tcl` |
-| Scan shift simulation through every chain | `scripts/scan_shift.sh` | passes on the routed tile (4 chains) and the routed engine R04 (16 chains, K03); fails as it must on `tests/cases/scan_shift_bad.tcl` |
-| Every unwired signal net joins abutted tile pins, in place of sign-off's parasitics check on those nets | `scripts/abutted_nets.tcl` | passes on R04: 5,572 unwired nets, all abutted tile pin pairs; fails as it must on `tests/cases/abutted_nets_bad.tcl` |
-| Flat timing of the assembled array against the tile's Liberty | `scripts/flat_timing.sh` | fails: the views lie up to 176.8 ps from flat timing on the routed engine R04 (F05), 186.5 ps on R03 (F03); fails as it must on `tests/cases/flat_timing_bad.awk` |
-| Clock insertion and skew of both levels | `scripts/clock_report.tcl` through `scripts/flat_timing.sh` | tile alone passes (212.8 ps, 16.4 ps at SS); the engine fails on R04 (F05): insertion up to 753.5 ps and skew 166.5 ps at SS; fails as it must on `tests/cases/clock_report_bad.awk` |
+| Scan shift simulation through every chain | `scripts/scan_shift.sh` | passes on the routed tile (4 chains) and the routed engine R04e (16 chains, K04); fails as it must on `tests/cases/scan_shift_bad.tcl` |
+| Every unwired signal net joins abutted tile pins, in place of sign-off's parasitics check on those nets | `scripts/abutted_nets.tcl` | passes on R04e: 5,572 unwired nets, all abutted tile pin pairs; fails as it must on `tests/cases/abutted_nets_bad.tcl` |
+| Flat timing of the assembled array against the tile's Liberty | `scripts/flat_timing.sh` | fails: the views lie up to 172.4 ps from flat timing on the routed engine R04e (F06), 176.8 ps on R04 (F05); fails as it must on `tests/cases/flat_timing_bad.awk` |
+| Clock insertion and skew of both levels | `scripts/clock_report.tcl` through `scripts/flat_timing.sh` | tile alone passes (212.8 ps, 16.4 ps at SS); the engine fails on R04e (F06): insertion up to 736.0 ps and skew 171.2 ps at SS; fails as it must on `tests/cases/clock_report_bad.awk` |
 
 ## Repository
 
