@@ -159,7 +159,45 @@ clusters the register sinks without regard to the tiles, so a branch can
 serve registers on both sides of the array. Building the register tree by
 region (west column, north band, south band and spine) is the next step.
 
-6 Sign-off S07 on R04e
+6 ECO on R05 (R05e)
+===================
+
+The ECO stage of commit df313eb ran on R05 in the second build folder:
+
+============================ ========== =========== ========== ===========
+Step                         Setup WNS  Setup TNS   Hold WNS   Hold TNS
+============================ ========== =========== ========== ===========
+R05 extracted                -349.5     -150,168    -192.8     -40,702
+874 trims on 521 leaves      -319.6     -137,477    -180.8     -30,928
+setup by sizing              -197.0     -90,453     -180.8     -30,928
+hold, 15 ps margin           -197.0     -91,748     -149.4     -8,006
+============================ ========== =========== ========== ===========
+
+The target was 650.4 ps. The sixteen late leaves stay late, since the stage
+only adds delay, which leaves most of R05's timing loss in place. The hold
+repair put in 1,374 buffers and ended with RSZ-0064. The global route of the
+result left 1,164 overflows, 2 of them in the loader's corner, and the
+detailed route 1,771 violations (18,100, 2,621 and 1,771 after its three
+passes), about 135 of them in the corner. The corner of E11 thus holds the
+ECO's hold buffers, where that of E10 did not (10,519 violations on R04e).
+The finish stage then gave, extracted, with 1,571 rule markers in its own
+check, 15.2% SLVT and 75.6% utilization:
+
+====== ========== =========== ========== =========== ============
+Corner Setup WNS  Setup TNS   Hold WNS   Hold TNS    Clock slew
+====== ========== =========== ========== =========== ============
+SS     -342.4 ps  -64.2 ns    -40.9 ps   -2.0 ns     170.6 ps
+TT     -116.8 ps  -0.6 ns     -24.9 ps   -0.2 ns     166.8 ps
+FF     -30.4 ps   -0.03 ns    -53.1 ps   -4.2 ns     167.9 ps
+====== ========== =========== ========== =========== ============
+
+Hold is 50 to 60 ps better than on R04e at every corner, and the worst hold
+endpoints are now the adapter inputs of tile r0c0 and the loader's control
+registers. Setup is worst at the pass control (``drains_owed``,
+``job_running``, ``sets_ahead``), whose registers hang on the late branches
+of the register tree.
+
+7 Sign-off S07 on R04e
 ======================
 
 S07 is the first sign-off of the engine in one run, with every check and

@@ -48,6 +48,7 @@ R04e   gemm_engine final        -173.1    -24,515      -102.6   ..       10,667 
 E11    gemm_engine placement    -9.5      -26.8        9.2      ..       ..    297 x 385 um
 C11    gemm_engine clock tree   -75.9     -10,702      2.6      ..       ..    E11 placement
 R05    gemm_engine routing      -349.5    -150,168     -192.8   1,161    1,909 three detailed passes, extracted
+R05e   gemm_engine final        -342.4    -64,216      -53.1    1,164    1,571 ECO on R05, extracted, 75.6%
 ====== =========== ============ ========= ============ ======== ======== ===== =================
 
 Function runs are listed in the following table.
