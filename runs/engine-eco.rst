@@ -197,6 +197,16 @@ registers. Setup is worst at the pass control (``drains_owed``,
 ``job_running``, ``sets_ahead``), whose registers hang on the late branches
 of the register tree.
 
+Sign-off's slack, clocks and routing checks ran on R05e (S08, a copy of the
+configuration pointed at the second build folder, so that every open item
+reads as failed there). Slack gave setup -341.1 ps at SS (1,226 endpoints),
+-117.2 ps at TT and -31.0 ps at FF, hold -40.9 ps at SS and -53.1 ps at FF,
+and shift-mode hold -526.7 ps at SS on the scan links from APB registers to
+core registers. Routing found 1,349 rule markers, against 10,204 on R04e.
+Clocks gave port registers up to 70.9 ps from the mean at FF (26 to 41 of
+2,527 over the 41.7 ps limit, against 113 to 126 on R04e) and one clock pin
+at 85.4 ps of slew at TT (limit 60 ps).
+
 7 Sign-off S07 on R04e
 ======================
 

@@ -125,4 +125,6 @@ S07    gemm_engine  full sign-off on R04e in one run with --record: 19   engine-
                     pass; routing, drc, lvs, slack, clocks, electrical,
                     equiv, rtl, parasitics open; goals and record failed
                     only on their stale pending rows
+S08    gemm_engine  slack, clocks and routing on R05e: setup -341.1 ps  engine-eco.rst
+                    at SS, hold -53.1 ps at FF, 1,349 rule markers
 ====== ============ ==================================================== ===========================

@@ -37,8 +37,11 @@ accumulators, and the routed tile. Open items are listed in
 `signoff/pending`, and runs are described in `runs/index.rst`. R04e was
 built by the placement and tree stages of commit c35f8be and the ECO stage
 of commit df313eb. The committed flow places the engine as E11 does, so a
-clean build now leads to the R05 layout with the ECO stage on it, which has
-not been finished or signed off yet.
+clean build now leads to the R05 layout with the ECO stage on it (R05e). R05e
+was finished (1,571 rule markers, hold -53.1 ps at FF, setup -342.4 ps at
+SS on the register tree's late branches), and only sign-off's slack, clocks and
+routing checks ran on it (S08: 1,349 rule markers, 26 to 41 port registers
+over the skew limit against 113 to 126 on R04e).
 
 The RTL is frozen at commit a7cbe71. A later change to `rtl/` needs a
 reason from a sign-off report, a review finding or a failing test.
