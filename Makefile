@@ -163,7 +163,7 @@ $(BUILD)/gemm_engine/cts_tree.odb: $(BUILD)/gemm_engine/cts_tree.inputs
 # The engine's ECO stage balances the clock leaves and repairs hold on the
 # routed wires, and the finish stage starts from its database.
 $(BUILD)/gemm_engine/eco.inputs: $(BUILD)/gemm_engine/route.odb FORCE
-	@scripts/stamp.sh $@ $< $(call setup_files,gemm_engine) flow/engine_eco.tcl flow/eco.tcl
+	@scripts/stamp.sh $@ $< $(call setup_files,gemm_engine) flow/engine_eco.tcl flow/eco.tcl flow/spef_pins.py
 
 $(BUILD)/gemm_engine/eco.odb: $(BUILD)/gemm_engine/eco.inputs
 	$(call run_openroad,gemm_engine,engine_eco)

@@ -61,3 +61,17 @@ set_output_delay {*}$apb  0 $apb_outputs
 # Every one of these ports is bounded by one shift period.
 set_max_delay $shift_period -from [concat $core_inputs $apb_inputs]
 set_max_delay $shift_period -to   [concat $core_outputs $apb_outputs]
+
+# ---------------------------------------------------------------------------
+# Clock domain crossings
+# ---------------------------------------------------------------------------
+
+# In shift every scan flop takes SI, so the functional crossings from pclk
+# to clk, which end on the flops' D pins, capture nothing and have no hold
+# check. The chains' own steps between the clocks end on SI pins and keep
+# theirs, through their lockup latches, which this list leaves out. The
+# synthesized netlist has no scan flops yet, and so no such pins.
+set scan_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
+if {[llength $scan_data_pins]} {
+    set_false_path -hold -from [get_clocks pclk] -through $scan_data_pins -to [get_clocks clk]
+}

@@ -77,7 +77,11 @@ column 0 and pass west to east through the four tiles of the row. Scan flops
 are swapped in after the floorplan and stitched after placement. In the
 engine's own part of each chain, the flops behind one clock gate follow each
 other within every 4 um column, which keeps most links inside one branch of
-the clock tree and so spares them hold buffers.
+the clock tree and so spares them hold buffers. Where a chain passes between
+a ``pclk`` register and a ``clk`` register, a lockup latch (DLLx1), open
+while the launching clock is low, sits in front of the receiving flop, so
+that the step holds across the two trees' different insertion delays. The
+clock tree stage adds these latches.
 
 3 Data flow and pipeline
 ========================
@@ -398,6 +402,13 @@ tiles too, and uses M8 and M9 only for power.
 
 The clock root is the ``clk`` pin at the south end of the spine. Three
 branches leave it: the register tree, the tile branch and the SRAM branch.
+The register tree has one root buffer for each of the three regions that
+hold registers: the west column, the north band and the south band. A chain
+of buffers at most 60 um apart feeds each root from the clock pin, along
+the south band and up the west column, or up the spine to the north band,
+and the tree builder builds each region's tree within the region, so that
+no branch crosses the tiles. The roots of the earlier regions are delayed
+to the latest region's mean arrival before the leaves are balanced.
 The tile branch runs up the spine to its midpoint and from there an equal
 length north and south to a hub in each band. Each hub feeds a buffer for
 each half of its band, and each of those feeds one drop buffer per tile.

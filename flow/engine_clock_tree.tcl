@@ -108,6 +108,101 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 
 # ---------------------------------------------------------------------------
+# Scan lockup latches
+# ---------------------------------------------------------------------------
+
+# Where a chain passes from a register of one clock to a register of the
+# other, the two trees' insertions differ by up to 600 ps, which S07 showed
+# as shift-mode hold misses of up to 515.7 ps on the pclk-to-clk links. Each
+# such link gets a latch that the launching clock opens while low, beside
+# the receiving flop, so that the data moves on half a cycle after the
+# launching edge. The latch's clock pin hangs on the launching clock's
+# port net and joins that clock's tree below.
+
+# The clock port behind a clock pin, up through buffers and clock gates
+proc clock_port_of {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# The register or tile that launches the data on a scan input, back
+# through buffers and inverters, with its clock port
+proc scan_source {iterm} {
+    global tile_master
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return {}
+        }
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[$master getName] eq $tile_master} {
+            return [list $inst clk]
+        }
+        if {[$master isSequential]} {
+            return [list $inst [clock_port_of [$inst findITerm CLK]]]
+        }
+        set inputs {}
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend inputs $input
+            }
+        }
+        if {[llength $inputs] != 1} {
+            return {}
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return {}
+}
+
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+set lockups 0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set scan_input [$inst findITerm SI]
+    if {[$scan_input getNet] eq "NULL"} {
+        continue
+    }
+    lassign [scan_source $scan_input] source source_clock
+    set clock [clock_port_of [$inst findITerm CLK]]
+    if {$source eq "" || $source_clock eq "" || $clock eq "" || $source_clock eq $clock} {
+        continue
+    }
+    set latch [odb::dbInst_create $block $lockup_master scan_lockup_$lockups]
+    set net [odb::dbNet_create $block scan_lockup_${lockups}_net]
+    lassign [$inst getLocation] x y
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+    [$latch findITerm D] connect [$scan_input getNet]
+    [$latch findITerm CLK] connect [[$block findBTerm $source_clock] getNet]
+    [$latch findITerm Q] connect $net
+    $scan_input disconnect
+    $scan_input connect $net
+    puts "scan lockup $lockups: [$source getName] ($source_clock) -> [$inst getName] ($clock)"
+    incr lockups
+}
+puts "scan lockups: $lockups"
+
+# ---------------------------------------------------------------------------
 # Clock root
 # ---------------------------------------------------------------------------
 
@@ -147,26 +242,6 @@ foreach inst [$block getInsts] {
     }
 }
 puts "held out of the tree: [llength $tile_clock_pins] tiles, [dict size $sram_clock_pins] SRAMs"
-
-# ---------------------------------------------------------------------------
-# Register tree
-# ---------------------------------------------------------------------------
-
-# The global router drops non-default rules one net at a time under
-# overflow, which stalls it, so the tree routes with the default rule.
-clock_tree_synthesis \
-    -root_buf BUFx12f_ASAP7_75t_L \
-    -buf_list BUFx12f_ASAP7_75t_L \
-    -sink_clustering_enable \
-    -apply_ndr none \
-    -repair_clock_nets
-
-set register_root {}
-foreach iterm [$clock_net getITerms] {
-    if {[$iterm isInputSignal]} {
-        lappend register_root $iterm
-    }
-}
 
 # ---------------------------------------------------------------------------
 # Branch buffers
@@ -211,6 +286,149 @@ proc move_loads {loads net} {
 }
 
 # ---------------------------------------------------------------------------
+# Array outline
+# ---------------------------------------------------------------------------
+
+set tiles_west [tcl::mathfunc::min {*}[lmap iterm $tile_clock_pins {[[$iterm getInst] getBBox] xMin}]]
+set tiles_low  [tcl::mathfunc::min {*}[lmap iterm $tile_clock_pins {[[$iterm getInst] getBBox] yMin}]]
+set tiles_high [tcl::mathfunc::max {*}[lmap iterm $tile_clock_pins {[[$iterm getInst] getBBox] yMax}]]
+set tiles_mid  [expr {($tiles_low + $tiles_high) / 2}]
+set bar_xs [lsort -integer -unique [lmap iterm $tile_clock_pins {lindex [$iterm getAvgXY] 1}]]
+set spine_center [expr {([lindex $bar_xs 1] + [lindex $bar_xs 2]) / 2}]
+set north_y [expr {$tiles_high + 2 * $dbu}]
+set south_y [expr {$tiles_low - 3 * $dbu}]
+
+
+# ---------------------------------------------------------------------------
+# Register tree by region
+# ---------------------------------------------------------------------------
+
+# The registers lie in three regions round the array: the west column, the
+# north band and the south band. Built over all of them from the clock
+# port, the tree's upper branches crossed the tiles, and on R05 the routed
+# wires of two of them brought 16 leaves about 200 ps after the rest
+# (835 to 858 ps at SS, with 229 ps of slew at the end of one wire). Here
+# each region gets a root buffer of its own at its sinks' centre, fed from
+# the clock pin by a chain of buffers at most feed_step apart that runs
+# through the bands, the west column and the spine, never across a tile.
+# The tree builder then builds each region's tree inside the region.
+proc sink_region {x y} {
+    global tiles_west tiles_low tiles_high
+    if {$x < $tiles_west} {
+        return west
+    } elseif {$y > $tiles_high} {
+        return north
+    } elseif {$y < $tiles_low} {
+        return south
+    }
+    return spine
+}
+
+set region_sinks [dict create]
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        dict lappend region_sinks [sink_region $x $y] [list $iterm $x $y]
+    }
+}
+
+proc path_length {points} {
+    set length 0
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+        set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    }
+    return $length
+}
+
+# A polyline of points from the input's end, with one buffer at every
+# step or less along it and the last at its end. Returns the last buffer.
+set feed_step [expr {60 * $dbu}]
+proc feed_chain {name master points input} {
+    global feed_step
+    set length [path_length $points]
+    set count [expr {max(1, int(ceil($length / double($feed_step))))}]
+    set net $input
+    for {set n 1} {$n <= $count} {incr n} {
+        set distance [expr {$length * $n / double($count)}]
+        foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+            set segment [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+            if {$distance <= $segment || $b eq [lindex $points end]} {
+                set share [expr {$segment > 0 ? min(1.0, $distance / double($segment)) : 1.0}]
+                set x [expr {[lindex $a 0] + $share * ([lindex $b 0] - [lindex $a 0])}]
+                set y [expr {[lindex $a 1] + $share * ([lindex $b 1] - [lindex $a 1])}]
+                break
+            }
+            set distance [expr {$distance - $segment}]
+        }
+        set net [branch_buffer ${name}_$n $master $x $y $net]
+    }
+    return [[$net getFirstOutput] getInst]
+}
+
+# Every feed has the length of the longest, so that the regions' roots lie
+# the same number of like stages from the clock pin at every corner. On E12
+# the south region, 40 um from the pin, was delayed by ten buffers to the
+# others' arrival at SS, and at FF it then came 22 to 27 ps ahead of them.
+# A shorter feed first runs out east along the south edge and back.
+set feed_paths [dict create]
+dict for {region sinks} $region_sinks {
+    set cx [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / [llength $sinks]}]
+    switch $region {
+        west    {set points [list [list $root_x $root_y] [list $cx $root_y] [list $cx $cy]]}
+        north   {set points [list [list $root_x $root_y] [list $spine_center $root_y] \
+                     [list $spine_center $north_y] [list $cx $north_y] [list $cx $cy]]}
+        default {set points [list [list $root_x $root_y] [list $cx $root_y] [list $cx $cy]]}
+    }
+    dict set feed_paths $region [list $cx $cy $points]
+}
+set feed_length [tcl::mathfunc::max {*}[lmap {region path} $feed_paths {path_length [lindex $path 2]}]]
+
+set region_roots [dict create]
+set region_nets {}
+dict for {region sinks} $region_sinks {
+    lassign [dict get $feed_paths $region] cx cy points
+    set detour [expr {($feed_length - [path_length $points]) / 2}]
+    if {$detour > $feed_step / 4} {
+        set points [linsert $points 1 [list [expr {$root_x + $detour}] $root_y] [list $root_x $root_y]]
+    }
+    set root [feed_chain region_${region}_feed $trunk_master $points $clock_net]
+    set net [[$root findITerm Y] getNet]
+    move_loads [lmap sink $sinks {lindex $sink 0}] $net
+    dict set region_roots $region $root
+    lappend region_nets [$net getName]
+    puts [format "region %-6s %5d sinks, root at %.1f %.1f um, feed %.1f um" $region [llength $sinks] \
+        [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] [expr {[path_length $points] / double($dbu)}]]
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# Given nets, the tree builder builds only those: the regions, the gated
+# nets behind the clock gates, and the APB clock.
+set tree_nets $region_nets
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated ne "NULL"} {
+            lappend tree_nets [$gated getName]
+        }
+    }
+}
+lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
+
+# The global router drops non-default rules one net at a time under
+# overflow, which stalls it, so the tree routes with the default rule.
+# The names go as one string, since the builder splits it at spaces and
+# a Tcl list would brace the names that hold escaped brackets.
+clock_tree_synthesis \
+    -clk_nets [join $tree_nets " "] \
+    -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list BUFx12f_ASAP7_75t_L \
+    -sink_clustering_enable \
+    -apply_ndr none \
+    -repair_clock_nets
+
+# ---------------------------------------------------------------------------
 # Tile drops
 # ---------------------------------------------------------------------------
 
@@ -221,14 +439,6 @@ proc move_loads {loads net} {
 # rows beside the bands are one tile row shorter, so their buffers sit one
 # tile height along the band from the bar, and every drop has the same
 # length of wire.
-set tiles_low  [tcl::mathfunc::min {*}[lmap iterm $tile_clock_pins {[[$iterm getInst] getBBox] yMin}]]
-set tiles_high [tcl::mathfunc::max {*}[lmap iterm $tile_clock_pins {[[$iterm getInst] getBBox] yMax}]]
-set tiles_mid  [expr {($tiles_low + $tiles_high) / 2}]
-set bar_xs [lsort -integer -unique [lmap iterm $tile_clock_pins {lindex [$iterm getAvgXY] 1}]]
-set spine_center [expr {([lindex $bar_xs 1] + [lindex $bar_xs 2]) / 2}]
-set north_y [expr {$tiles_high + 2 * $dbu}]
-set south_y [expr {$tiles_low - 3 * $dbu}]
-
 set tile_root [branch_buffer tile_clock_root $spine_master $root_x $root_y $clock_net]
 set trunk [branch_buffer tile_clock_up $spine_master $spine_center [expr {($root_y + $tiles_mid) / 2}] $tile_root]
 set middle [branch_buffer tile_clock_middle $spine_master $spine_center $tiles_mid $trunk]
@@ -313,6 +523,27 @@ foreach pin [all_registers -clock clk -clock_pins] {
         dict set slow_nets [$net getName] $net
     }
 }
+# A group of neighbours in a thin strip can take in a sink far along it
+# (on E12, one register 133 um from the rest of its group, at 145 ps of
+# slew). Groups are cut where two sinks, in the order along the strip, lie
+# more than gap apart.
+proc split_at_gaps {group gap} {
+    set pieces {}
+    set piece {}
+    set last {}
+    foreach member [lsort -integer -index 2 $group] {
+        if {[llength $last] && (abs([lindex $member 2] - [lindex $last 2]) > $gap
+                                || abs([lindex $member 1] - [lindex $last 1]) > $gap)} {
+            lappend pieces $piece
+            set piece {}
+        }
+        lappend piece $member
+        set last $member
+    }
+    lappend pieces $piece
+    return $pieces
+}
+
 set split_buffers 0
 dict for {name net} $slow_nets {
     set sinks {}
@@ -322,7 +553,11 @@ dict for {name net} $slow_nets {
             lappend sinks [list $iterm $x $y]
         }
     }
+    set groups {}
     foreach group [group_by_place $sinks 12] {
+        lappend groups {*}[split_at_gaps $group [expr {20 * $dbu}]]
+    }
+    foreach group $groups {
         set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}]
         set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / [llength $group]}]
         set leaf [branch_buffer clock_split_$split_buffers $leaf_master $x $y $net]
@@ -448,21 +683,122 @@ proc report_leaves {label registers tiles srams} {
         [tcl::mathfunc::min {*}$srams] [tcl::mathfunc::max {*}$srams]]
 }
 
+# The region whose root a leaf's driver hangs from, found up the tree
+proc leaf_region {inst} {
+    global region_roots
+    set roots [dict create]
+    dict for {region root} $region_roots {
+        dict set roots [$root getName] $region
+    }
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[dict exists $roots [$inst getName]]} {
+            return [dict get $roots [$inst getName]]
+        }
+        set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+        if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+            return none
+        }
+        set inst [[[$input getNet] getFirstOutput] getInst]
+    }
+    return none
+}
+
+# The clock gate above a leaf's driver, or nothing
+proc leaf_gate {inst} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return $inst
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+            return ""
+        }
+        set inst [[[$input getNet] getFirstOutput] getInst]
+    }
+    return ""
+}
+
+# Delays each region's root, by a chain beside it, to the latest region's
+# mean register leaf, so that the trims below are left with the spread
+# inside each region
+proc region_lift {means} {
+    global region_roots root_step leaf_master dbu
+    set arrivals [dict create]
+    dict for {key arrival} $means {
+        lassign $key kind driver lead
+        if {$kind eq "register"} {
+            dict lappend arrivals [leaf_region $driver] $arrival
+        }
+    }
+    set region_means [dict create]
+    dict for {region values} $arrivals {
+        dict set region_means $region [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $region_means]]
+    set lifts {}
+    dict for {region mean} $region_means {
+        set count [expr {int(round(($latest - $mean) / $root_step))}]
+        lappend lifts [format "%s %.1f ps +%d" $region $mean $count]
+        if {$count <= 0 || ![dict exists $region_roots $region]} {
+            continue
+        }
+        set root [dict get $region_roots $region]
+        set input [$root findITerm A]
+        lassign [$root getLocation] x y
+        set net [$input getNet]
+        for {set n 0} {$n < $count} {incr n} {
+            set net [branch_buffer [$root getName]_lift_$::branch_buffers $leaf_master [expr {$x + ($n % 4) * 2 * $dbu}] \
+                [expr {$y + ($n / 4) * $dbu}] $net]
+        }
+        $input disconnect
+        $input connect $net
+    }
+    puts "region lift: [join $lifts {, }]"
+}
+
 # Two rounds, since each chain and trim moves its neighbours' loads
 set root_step 16.0
 set trim_step 18.0
 for {set round 0} {$round < 2} {incr round} {
     lassign [leaf_summary] means registers tiles srams
     report_leaves "round $round" $registers $tiles $srams
+    region_lift $means
+    detailed_placement
+    lassign [leaf_summary] means registers tiles srams
+    report_leaves "round $round, regions lifted" $registers $tiles $srams
     set reference [tcl::mathfunc::max {*}$registers]
     set target [expr {max($tiles, $reference)}]
     set register_lift [expr {int(round(($target - $reference) / $root_step))}]
 
-    set trims 0
+    set counts [dict create]
     dict for {key arrival} $means {
         lassign $key kind driver lead
         set top [expr {$kind eq "register" ? $reference : $target - $lead}]
-        set count [expr {int(round(($top - $arrival) / $trim_step))}]
+        dict set counts $driver [expr {int(round(($top - $arrival) / $trim_step))}]
+    }
+
+    # The leaves behind one clock gate share the trims that all of them
+    # need, in front of the gate
+    set trims 0
+    set gated [dict create]
+    dict for {driver count} $counts {
+        set gate [leaf_gate $driver]
+        if {$gate ne ""} {
+            dict lappend gated $gate $driver
+        }
+    }
+    dict for {gate drivers} $gated {
+        set shared [tcl::mathfunc::min {*}[lmap driver $drivers {dict get $counts $driver}]]
+        if {$shared > 0} {
+            delay_driver $gate $shared
+            incr trims $shared
+            foreach driver $drivers {
+                dict incr counts $driver [expr {-$shared}]
+            }
+        }
+    }
+    dict for {driver count} $counts {
         if {$count > 0} {
             delay_driver $driver $count
             incr trims $count
@@ -471,8 +807,16 @@ for {set round 0} {$round < 2} {incr round} {
 
     set tile_lift [expr {int(round(($target - $tiles) / $root_step))}]
     if {$register_lift > 0} {
-        set chain [delay_chain register_delay_$round $register_lift [[lindex $register_root 0] getNet]]
-        move_loads $register_root $chain
+        # Everything on the clock pin's net but the tile and SRAM branches
+        set register_root {}
+        foreach iterm [$clock_net getITerms] {
+            set name [[$iterm getInst] getName]
+            if {[$iterm isInputSignal] && $name ni {tile_clock_root sram_clock_root}
+                    && ![string match tile_delay_* $name]} {
+                lappend register_root $iterm
+            }
+        }
+        move_loads $register_root [delay_chain register_delay_$round $register_lift $clock_net]
     }
     if {$tile_lift > 0} {
         set tile_input [[[$tile_root getFirstOutput] getInst] findITerm A]

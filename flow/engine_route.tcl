@@ -68,11 +68,11 @@ proc estimate_parasitics {args} {
 }
 
 # The clock tree's branches were balanced on placement's estimate of the
-# clock wires, which counts every clock wire at M5's resistance. The mean
-# arrivals of the registers and of the tile flops are reported once global
-# routing has put the clock wires on their layers. Buffers added there by
-# odb stopped the parasitics estimate (EST-0104 on E09), so the balance is
-# left to the tree stage.
+# clock wires, which counts every clock wire at M5's resistance. The
+# registers' mean, first and last arrivals and the tile flops' mean
+# arrival are reported once global routing has put the clock wires on
+# their layers. Buffers added there by odb stopped the parasitics estimate
+# (EST-0104 on E09), so the balance is left to the tree stage.
 set tile_clock_insertion 176
 rename repair_design repair_design_all
 proc repair_design {args} {
@@ -87,9 +87,11 @@ proc repair_design {args} {
             lappend registers [get_property $pin arrival_max_rise]
         }
     }
-    set registers [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+    set registers [lsort -real $registers]
+    set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
     set tiles [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles]}]
-    puts [format "clock balance at global route: registers %.1f ps, tile flops %.1f ps" $registers $tiles]
+    puts [format "clock balance at global route: registers %.1f ps (%.1f to %.1f), tile flops %.1f ps" \
+        $mean [lindex $registers 0] [lindex $registers end] $tiles]
     repair_design_all {*}$args
 }
 

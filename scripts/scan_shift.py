@@ -22,6 +22,8 @@ PORT_LINE = re.compile(r"^\s*(input|output|inout)\b\s*(?:wire\b|reg\b)?\s*(?:\[\
 ASSIGN_LINE = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(.+?)\s*;\s*$")
 CLOCKED_LINE = re.compile(r"^\s*always\s*@\(posedge\s+(\w+)\)\s*$")
 UPDATE_LINE = re.compile(r"^\s*(\w+)\s*<=\s*(.+?)\s*;\s*$")
+LATCH_START = re.compile(r"^\s*always\s*@\*\s*$")
+LATCH_LINE = re.compile(r"^\s*if\s*\((\w+)\)\s*(\w+)\s*=\s*(.+?)\s*;\s*$")
 EXPRESSION_TOKEN = re.compile(r"\s*(1'h[01]|[A-Za-z_]\w*|[~&|()])")
 
 
@@ -39,6 +41,7 @@ class Model:
         self.order = []
         self.assigns = {}
         self.clocked = {}
+        self.latched = {}
         self.kind = "logic"
         self.inverting = False
         self.chains = None
@@ -88,8 +91,16 @@ def read_models(path, models):
             if clocked:
                 clock_pending = clocked.group(1)
                 continue
+            if LATCH_START.match(line):
+                clock_pending = "*"
+                continue
+            latch = LATCH_LINE.match(line)
+            if latch and clock_pending == "*":
+                current.latched[latch.group(2)] = (latch.group(1), latch.group(3))
+                clock_pending = None
+                continue
             update = UPDATE_LINE.match(line)
-            if update and clock_pending:
+            if update and clock_pending and clock_pending != "*":
                 current.clocked[update.group(1)] = (clock_pending, update.group(2))
             clock_pending = None
 
@@ -123,8 +134,9 @@ def evaluate_expression(model, expression, values):
     return int(bool(eval("".join(text), {"__builtins__": {}})))
 
 
-# Buffers and inverters carry a chain. A scan flop is a cell with an SI
-# input whose single output follows SI, or its inverse, once clocked.
+# Buffers, inverters and lockup latches carry a chain. A scan flop is a
+# cell with an SI input whose single output follows SI, or its inverse,
+# once clocked.
 def classify(model):
     inputs = [pin for pin in model.order if model.direction(pin) == "input"]
     outputs = [pin for pin in model.order if model.direction(pin) == "output"]
@@ -143,6 +155,30 @@ def classify(model):
         model.kind = "scan_flop"
         model.inverting = responses == [1, 0]
         model.scan_output = outputs[0]
+        return
+    # A lockup latch passes one data input to its output, or its inverse,
+    # while open; the trace goes through it as through a buffer, and the
+    # simulation checks that the chain still shifts one bit a clock.
+    if len(inputs) == 2 and len(outputs) == 1 and model.latched and not model.clocked:
+        for data in inputs:
+            enable = [pin for pin in inputs if pin != data][0]
+            for enable_value in (0, 1):
+                responses = []
+                for data_value in (0, 1):
+                    values = {data: data_value, enable: enable_value}
+                    opened = {}
+                    for register, (condition, expression) in model.latched.items():
+                        if evaluate(model, condition, dict(values)):
+                            opened[register] = evaluate_expression(model, expression, dict(values))
+                    if len(opened) != len(model.latched):
+                        break
+                    values.update(opened)
+                    responses.append(evaluate(model, outputs[0], values))
+                if responses in ([0, 1], [1, 0]):
+                    model.kind = "lockup"
+                    model.data_pin = data
+                    model.inverting = responses == [1, 0]
+                    return
         return
     if len(inputs) == 1 and len(outputs) == 1 and not model.clocked and model.ports[inputs[0]][1] is None:
         try:
@@ -413,7 +449,7 @@ class Design:
                     found.append(("flop", instance, inverted))
                 elif model.chains is not None and pin in model.chains:
                     found.append(("chain", (instance, pin), inverted))
-                elif model.kind == "buffer":
+                elif model.kind == "buffer" or (model.kind == "lockup" and pin == model.data_pin):
                     output = [name for name in model.order if model.direction(name) == "output"][0]
                     following = self.pins.get((instance.name, output))
                     if following is not None and following not in seen:

@@ -115,6 +115,11 @@ names  = ["apb_prdata[17]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]"
           "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
 reason = "bits that are 0 in the ID value and unused in every other register, which read as 0 (interface section 9)"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clk and pclk registers, open while the launching clock is low, added by the clock tree stage"
+
 # ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
