@@ -127,4 +127,9 @@ S07    gemm_engine  full sign-off on R04e in one run with --record: 19   engine-
                     only on their stale pending rows
 S08    gemm_engine  slack, clocks and routing on R05e: setup -341.1 ps  engine-eco.rst
                     at SS, hold -53.1 ps at FF, 1,349 rule markers
+S09    gemm_engine  equiv and rtl on R05e with the tiles' column-0      engine-regions.rst
+                    scan_in pins held at 0 in functional mode: every
+                    item passes, nothing undecided
+K05    scan_shift   engine tree C12a with seven lockup latches: 16       engine-regions.rst
+                    chains pass
 ====== ============ ==================================================== ===========================

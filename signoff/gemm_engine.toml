@@ -88,10 +88,10 @@ optional  = true
 # ---------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "u_tile_r*c0/scan_in" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement"
+reason = "scan flops are swapped in after the floorplan and stitched after placement, so each chain reaches tile column 0 through the engine's own scan flops and not straight from its scan_in port; a tile reads scan_in only while its scan_en_in is 1"
 
 # ---------------------------------------------------------------------------
 # Structure
