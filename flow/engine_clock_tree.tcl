@@ -253,11 +253,11 @@ set leaf_master  [$db findMaster BUFx12f_ASAP7_75t_L]
 set drop_master  [$db findMaster BUFx12f_ASAP7_75t_SL]
 set branch_buffers 0
 
-proc branch_buffer {name master x y input} {
+proc branch_buffer {name master x y input {type CLOCK}} {
     global block branch_buffers
     set buffer [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
+    $net setSigType $type
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $input
@@ -297,7 +297,106 @@ set bar_xs [lsort -integer -unique [lmap iterm $tile_clock_pins {lindex [$iterm 
 set spine_center [expr {([lindex $bar_xs 1] + [lindex $bar_xs 2]) / 2}]
 set north_y [expr {$tiles_high + 2 * $dbu}]
 set south_y [expr {$tiles_low - 3 * $dbu}]
+set tiles_east [tcl::mathfunc::max {*}[lmap iterm $tile_clock_pins {[[$iterm getInst] getBBox] xMax}]]
+set east_channel [expr {($tiles_east + [[$block getDieArea] xMax]) / 2}]
 
+
+# ---------------------------------------------------------------------------
+# Buffer chains along a path
+# ---------------------------------------------------------------------------
+
+proc path_length {points} {
+    set length 0
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+        set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    }
+    return $length
+}
+
+# A polyline of points from the input's end, with one buffer at every
+# step or less along it and the last at its end. Returns the last buffer.
+set feed_step [expr {60 * $dbu}]
+proc feed_chain {name master points input {type CLOCK}} {
+    global feed_step
+    set length [path_length $points]
+    set count [expr {max(1, int(ceil($length / double($feed_step))))}]
+    set net $input
+    for {set n 1} {$n <= $count} {incr n} {
+        set distance [expr {$length * $n / double($count)}]
+        foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+            set segment [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+            if {$distance <= $segment || $b eq [lindex $points end]} {
+                set share [expr {$segment > 0 ? min(1.0, $distance / double($segment)) : 1.0}]
+                set x [expr {[lindex $a 0] + $share * ([lindex $b 0] - [lindex $a 0])}]
+                set y [expr {[lindex $a 1] + $share * ([lindex $b 1] - [lindex $a 1])}]
+                break
+            }
+            set distance [expr {$distance - $segment}]
+        }
+        set net [branch_buffer ${name}_$n $master $x $y $net $type]
+    }
+    return [[$net getFirstOutput] getInst]
+}
+
+# ---------------------------------------------------------------------------
+# Scan heads round the array
+# ---------------------------------------------------------------------------
+
+# The chains are cut into bands by height, and a band beside the tiles
+# holds only the west column's flops, while its scan_in pin sits on the east
+# edge. The link from the pin to the first flop then crosses the array,
+# where no layer runs east-west (M6 lies under the tiles' obstruction and M8
+# carries power): on R05 one such net alone took 224 of the global route's
+# 1,161 overflows, and it left 181 detailed-route violations. Each such head
+# is rebuilt as a chain of buffers at most feed_step apart, up or down the
+# east channel to the nearer band, along the band, and down the west column
+# to the flop.
+set scan_master [$db findMaster BUFx4f_ASAP7_75t_L]
+set scan_heads 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set bterm [$block findBTerm [format $scan_head $chain]]
+    set net [$bterm getNet]
+    set buffers {}
+    set load ""
+    while {1} {
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] != 1} {
+            break
+        }
+        set load [lindex $loads 0]
+        set inst [$load getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            break
+        }
+        lappend buffers $inst
+        set net [[$inst findITerm Y] getNet]
+    }
+    if {$load eq "" || [[$load getMTerm] getName] ne "SI"} {
+        error "scan chain $chain: its head does not reach a scan input through buffers"
+    }
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    lassign [$load getAvgXY] found fx fy
+    if {$py <= $tiles_low || $py >= $tiles_high || $fy <= $tiles_low || $fy >= $tiles_high || $fx >= $tiles_west} {
+        continue
+    }
+    $load disconnect
+    foreach inst $buffers {
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    set band_y [expr {$py > $tiles_mid ? $north_y : $south_y}]
+    set points [list [list $px $py] [list $east_channel $py] [list $east_channel $band_y] \
+        [list $fx $band_y] [list $fx $fy]]
+    set last [feed_chain scan_head_${chain} $scan_master $points [$bterm getNet] SIGNAL]
+    $load connect [[$last findITerm Y] getNet]
+    puts [format "scan head %2d: %d buffers replaced, %.1f um round the array" $chain [llength $buffers] \
+        [expr {[path_length $points] / double($dbu)}]]
+    incr scan_heads
+}
+puts "scan heads: $scan_heads rebuilt"
 
 # ---------------------------------------------------------------------------
 # Register tree by region
@@ -332,38 +431,6 @@ foreach iterm [$clock_net getITerms] {
     }
 }
 
-proc path_length {points} {
-    set length 0
-    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
-        set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
-    }
-    return $length
-}
-
-# A polyline of points from the input's end, with one buffer at every
-# step or less along it and the last at its end. Returns the last buffer.
-set feed_step [expr {60 * $dbu}]
-proc feed_chain {name master points input} {
-    global feed_step
-    set length [path_length $points]
-    set count [expr {max(1, int(ceil($length / double($feed_step))))}]
-    set net $input
-    for {set n 1} {$n <= $count} {incr n} {
-        set distance [expr {$length * $n / double($count)}]
-        foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
-            set segment [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
-            if {$distance <= $segment || $b eq [lindex $points end]} {
-                set share [expr {$segment > 0 ? min(1.0, $distance / double($segment)) : 1.0}]
-                set x [expr {[lindex $a 0] + $share * ([lindex $b 0] - [lindex $a 0])}]
-                set y [expr {[lindex $a 1] + $share * ([lindex $b 1] - [lindex $a 1])}]
-                break
-            }
-            set distance [expr {$distance - $segment}]
-        }
-        set net [branch_buffer ${name}_$n $master $x $y $net]
-    }
-    return [[$net getFirstOutput] getInst]
-}
 
 # Every feed has the length of the longest, so that the regions' roots lie
 # the same number of like stages from the clock pin at every corner. On E12
