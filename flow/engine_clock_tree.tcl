@@ -580,11 +580,18 @@ detailed_placement
 # Some gated nets reach their registers with no leaf buffer over 170 um,
 # at 126 ps of slew at SS against sign-off's 60 ps at TT. Any net whose
 # register clock pins see more than 70 ps at SS is split into groups of
-# neighbours, each behind a buffer of its own.
+# neighbours, each behind a buffer of its own. The tiles' and SRAMs' pins
+# stay on their branches: a split buffer for a tile's pin, placed at the
+# pin, was legalized into the west column or the spine, and its wire then
+# crossed the tile sideways (eight such nets took 445 of C13's 475
+# global-route overflows, and 448 of R05's 1,161).
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set slow_nets [dict create]
 foreach pin [all_registers -clock clk -clock_pins] {
+    if {[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+        continue
+    }
     if {[get_property $pin slew_max_rise] > 70.0} {
         set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
         dict set slow_nets [$net getName] $net
@@ -615,7 +622,8 @@ set split_buffers 0
 dict for {name net} $slow_nets {
     set sinks {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock]} {
             lassign [$iterm getAvgXY] found x y
             lappend sinks [list $iterm $x $y]
         }

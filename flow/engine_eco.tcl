@@ -18,6 +18,57 @@ set block [ord::get_db_block]
 eco_report routed
 
 # ---------------------------------------------------------------------------
+# Tile pins behind leaf-slew splits
+# ---------------------------------------------------------------------------
+
+# Tree stages before the one that leaves the tiles' and SRAMs' pins out of
+# the leaf-slew splits put a split buffer in front of the clock pins of the
+# inner tile rows, legalized beside the tile, whose wire then crossed the
+# tile sideways. Such a buffer is taken out and the pin goes back on its
+# drop. The drop's routed wire no longer holds, so the extracted file is
+# read again without it, over placement's estimate of its new wire.
+set_wire_rc -clock -layer M5
+set unsplit {}
+foreach inst [$block getInsts] {
+    if {![string match clock_split_* [$inst getName]]} {
+        continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set sinks [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {![llength $sinks] || [llength [lmap sink $sinks {expr {[[[$sink getInst] getMaster] isBlock] ? [continue] : $sink}}]]} {
+        continue
+    }
+    set input [[$inst findITerm A] getNet]
+    foreach sink $sinks {
+        $sink disconnect
+        $sink connect $input
+    }
+    lappend unsplit [$input getName] [$output getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+proc read_eco_spef {file} {
+    global build corners unsplit
+    if {[llength $unsplit]} {
+        estimate_parasitics -placement
+    }
+    foreach timing_corner $corners {
+        read_spef -corner $timing_corner $file
+    }
+}
+if {[llength $unsplit]} {
+    set pin_map [open $build/eco_pins.txt w]
+    foreach net $unsplit {
+        puts $pin_map "drop $net"
+    }
+    close $pin_map
+    exec python3 flow/spef_pins.py $build/route_eco.spef $build/eco_pins.txt $build/eco_unsplit.spef
+    read_eco_spef $build/eco_unsplit.spef
+    puts "eco: [expr {[llength $unsplit] / 2}] split buffers taken off tile and SRAM pins"
+    eco_report unsplit
+}
+
+# ---------------------------------------------------------------------------
 # Leaf arrivals
 # ---------------------------------------------------------------------------
 
@@ -96,6 +147,9 @@ set tolerance  8.0
 set trims 0
 set trimmed 0
 set pin_map [open $build/eco_pins.txt w]
+foreach net $unsplit {
+    puts $pin_map "drop $net"
+}
 dict for {key mean} $means {
     lassign $key kind inst lead
     set early [expr {$target - $lead - $mean}]
@@ -133,9 +187,7 @@ puts "eco: $trims trims on $trimmed leaves"
 # what left R05e's hold misses. The trims' own nets are a few microns long
 # and read without parasitics.
 exec python3 flow/spef_pins.py $build/route_eco.spef $build/eco_pins.txt $build/eco_trimmed.spef
-foreach timing_corner $corners {
-    read_spef -corner $timing_corner $build/eco_trimmed.spef
-}
+read_eco_spef $build/eco_trimmed.spef
 eco_report balanced
 
 # ---------------------------------------------------------------------------
