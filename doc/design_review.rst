@@ -2,9 +2,9 @@
 .. design_review.rst : faults found in the design and their fixes
 .. ---------------------------------------------------------------------------
 
-=======================================
+========================
 annan-gemm design review
-=======================================
+========================
 
 The following table lists each fault found by working concrete cases through
 the engine's design, with its severity, its fix and the test or run that

@@ -2,9 +2,9 @@
 .. integration.rst : notes for placing the engine on the die
 .. ---------------------------------------------------------------------------
 
-=======================================
+============================
 annan-gemm integration notes
-=======================================
+============================
 
 1 Design
 ========

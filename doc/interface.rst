@@ -2,9 +2,9 @@
 .. interface.rst : ports, formats, registers and ordering of gemm_engine
 .. ---------------------------------------------------------------------------
 
-=======================================
+===========================
 annan-gemm engine interface
-=======================================
+===========================
 
 1 Design
 ========

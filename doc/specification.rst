@@ -2,9 +2,9 @@
 .. specification.rst : engine design, floorplan, clocking and budgets
 .. ---------------------------------------------------------------------------
 
-=======================================
+===============================
 annan-gemm engine specification
-=======================================
+===============================
 
 1 Design
 ========

@@ -2,9 +2,9 @@
 .. verification.rst : testbench, reference model and test plan
 .. ---------------------------------------------------------------------------
 
-=======================================
+=======================
 annan-gemm verification
-=======================================
+=======================
 
 1 Testbench
 ===========

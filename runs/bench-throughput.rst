@@ -2,9 +2,9 @@
 .. bench-throughput.rst : runs B01 and B02, sustained workload
 .. ---------------------------------------------------------------------------
 
-=======================================
+======================================
 B01 and B02: sustained workload figure
-=======================================
+======================================
 
 1 Symptom
 =========

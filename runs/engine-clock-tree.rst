@@ -2,9 +2,9 @@
 .. engine-clock-tree.rst : runs C01 to C05, engine clock trees
 .. ---------------------------------------------------------------------------
 
-=======================================
+==============================
 C01 to C05: engine clock trees
-=======================================
+==============================
 
 1 Placement E06
 ===============

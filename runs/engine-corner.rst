@@ -2,9 +2,9 @@
 .. engine-corner.rst : runs E09, E10 and R04, weight loader corner and grid
 .. ---------------------------------------------------------------------------
 
-=======================================
+=========================================
 E09 to R04: weight loader corner and grid
-=======================================
+=========================================
 
 1 Violations of R03 by place
 ============================

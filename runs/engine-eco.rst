@@ -2,9 +2,9 @@
 .. engine-eco.rst : runs X01 to X02, E11 and R05, ECO and loader corner
 .. ---------------------------------------------------------------------------
 
-=======================================
+=====================================================
 X01 to R05: routed-database ECO and the loader corner
-=======================================
+=====================================================
 
 1 Clock leaves of R04
 =====================
@@ -86,18 +86,18 @@ E11 places the engine again with two changes:
   its balance, with the estimate made again first, since the odb buffers of
   the branches stop the repair with EST-0104 otherwise.
 
-============================= ============ ============
-Figure                        C10          C11
-============================= ============ ============
-Setup WNS at SS               -95.3 ps     -75.9 ps
-Hold WNS at SS, FF            -51.0, -34.8 +10.1, +2.6
-Clock slew at SS              65.7 ps      56.0 ps
-Buffers, clock buffers        14,021, 3,800 13,454, 4,343
-SLVT share                    17.5%        15.2%
-Cells in the corner (um2)     1,282        903
-Overflows in the corner       138          2
-Overflows in all              1,152        1,161
-============================= ============ ============
+============================= ============== ==============
+Figure                        C10            C11
+============================= ============== ==============
+Setup WNS at SS               -95.3 ps       -75.9 ps
+Hold WNS at SS, FF            -51.0, -34.8   +10.1, +2.6
+Clock slew at SS              65.7 ps        56.0 ps
+Buffers, clock buffers        14,021, 3,800  13,454, 4,343
+SLVT share                    17.5%          15.2%
+Cells in the corner (um2)     1,282          903
+Overflows in the corner       138            2
+Overflows in all              1,152          1,161
+============================= ============== ==============
 
 The corner figures count cells west of x = 30 um and north of y = 300 um
 after the tree, and global-route overflows west of x = 25 um and north of

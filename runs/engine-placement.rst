@@ -2,9 +2,9 @@
 .. engine-placement.rst : runs E01 to E07, engine placements
 .. ---------------------------------------------------------------------------
 
-=======================================
+=============================
 E01 to E07: engine placements
-=======================================
+=============================
 
 1 Runs
 ======

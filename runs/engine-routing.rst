@@ -2,9 +2,9 @@
 .. engine-routing.rst : runs G02, G03, E08 and R01 to R03, engine routing
 .. ---------------------------------------------------------------------------
 
-=======================================
+==========================
 G02 to R03: engine routing
-=======================================
+==========================
 
 1 Global routing of the clock tree C05 (G02)
 ============================================

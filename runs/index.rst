@@ -15,41 +15,44 @@ use estimated parasitics and ideal clocks, and later stages use propagated
 clocks. Hold is at FF after the clock tree and at SS with ideal clocks before
 it. A dash means that the stage does not give the figure.
 
-====== =========== ============ ========= ============ ======== ======== ===== =================
-Run    Level       Stage        WNS (ps)  TNS (ps)     Hold     Overflow DRC   Area
-====== =========== ============ ========= ============ ======== ======== ===== =================
-T01    gemm_tile   placement    -42.3     -45.9        -38.8    ..       ..    2,766 um2, 63.1%
-T02    gemm_tile   placement    -0.9      -0.9         -38.7    ..       ..    2,738 um2, 62.5%
-T03    gemm_tile   clock tree   -1.0      -2.1         9.3      ..       ..    3,013 um2, 69.2%
-T04    gemm_tile   routing      -8.9      -106.7       7.9      0        0     3,015 um2, 69.3%
-T05    gemm_tile   final        -17.7     -17.7        5.5      0        196   3,015 um2, 69.3%
-T06    gemm_tile   final        +8.0      0            6.4      0        204   69.5%
-E01    gemm_engine global place -4,379    -9,044,126   ..       ..       ..    ..
-E02    gemm_engine global place -738.9    -144,875     ..       ..       ..    ..
-E03    gemm_engine placement    -83.2     -1,995.5     10.0     ..       ..    297 x 363 um
-E04    gemm_engine placement    -83.3     -611.8       10.0     ..       ..    297 x 363 um
-E05    gemm_engine placement    -32.3     -604.3       10.0     ..       ..    297 x 363 um
-E06    gemm_engine placement    -6.4      -43.6        10.1     ..       ..    297 x 363 um
-E07    gemm_engine placement    -6.4      -43.6        10.1     ..       ..    clean checkout af78f0a
-C01    gemm_engine clock tree   -128.4    -7,496       ..       ..       ..    E05 placement
-C05    gemm_engine clock tree   -927      ..           -120.9   ..       ..    E06 placement
-E08    gemm_engine placement    -4.3      -43.6        10.0     ..       ..    297 x 376 um
-C08    gemm_engine clock tree   -82.1     -8,322.5     -58.4    ..       ..    E08 placement
+====== =========== ============ ========= ============ ======== ======== ====== =================
+Run    Level       Stage        WNS (ps)  TNS (ps)     Hold     Overflow DRC    Area
+====== =========== ============ ========= ============ ======== ======== ====== =================
+T01    gemm_tile   placement    -42.3     -45.9        -38.8    ..       ..     2,766 um2, 63.1%
+T02    gemm_tile   placement    -0.9      -0.9         -38.7    ..       ..     2,738 um2, 62.5%
+T03    gemm_tile   clock tree   -1.0      -2.1         9.3      ..       ..     3,013 um2, 69.2%
+T04    gemm_tile   routing      -8.9      -106.7       7.9      0        0      3,015 um2, 69.3%
+T05    gemm_tile   final        -17.7     -17.7        5.5      0        196    3,015 um2, 69.3%
+T06    gemm_tile   final        +8.0      0            6.4      0        204    69.5%
+E01    gemm_engine global place -4,379    -9,044,126   ..       ..       ..     ..
+E02    gemm_engine global place -738.9    -144,875     ..       ..       ..     ..
+E03    gemm_engine placement    -83.2     -1,995.5     10.0     ..       ..     297 x 363 um
+E04    gemm_engine placement    -83.3     -611.8       10.0     ..       ..     297 x 363 um
+E05    gemm_engine placement    -32.3     -604.3       10.0     ..       ..     297 x 363 um
+E06    gemm_engine placement    -6.4      -43.6        10.1     ..       ..     297 x 363 um
+E07    gemm_engine placement    -6.4      -43.6        10.1     ..       ..     clean checkout af78f0a
+C01    gemm_engine clock tree   -128.4    -7,496       ..       ..       ..     E05 placement
+C05    gemm_engine clock tree   -927      ..           -120.9   ..       ..     E06 placement
+E08    gemm_engine placement    -4.3      -43.6        10.0     ..       ..     297 x 376 um
+C08    gemm_engine clock tree   -82.1     -8,322.5     -58.4    ..       ..     E08 placement
 R03    gemm_engine routing      -171.5    -44,610      -58.5    ..       40,161 three detailed passes
 R03    gemm_engine final        -202.5    -37,100      -42.9    ..       29,864 extracted, 77.3%
-E09    gemm_engine placement    -3.6      -24.0        ..       ..       ..    297 x 385 um
-C09    gemm_engine clock tree   -86.8     -8,192.2     -39.8    ..       ..    E09 placement
-E10    gemm_engine placement    -10.3     -78.6        9.2      ..       ..    297 x 385 um
-C10    gemm_engine clock tree   -95.3     -7,996.7     -34.8    ..       ..    E10 placement
-R04    gemm_engine routing      -149.8    -46,138      -87.7    1,152    3,444 three detailed passes
-R04    gemm_engine final        -293.3    -75,962      -64.2    ..       3,730 extracted, 75.3%
+E09    gemm_engine placement    -3.6      -24.0        ..       ..       ..     297 x 385 um
+C09    gemm_engine clock tree   -86.8     -8,192.2     -39.8    ..       ..     E09 placement
+E10    gemm_engine placement    -10.3     -78.6        9.2      ..       ..     297 x 385 um
+C10    gemm_engine clock tree   -95.3     -7,996.7     -34.8    ..       ..     E10 placement
+R04    gemm_engine routing      -149.8    -46,138      -87.7    1,152    3,444  three detailed passes
+R04    gemm_engine final        -293.3    -75,962      -64.2    ..       3,730  extracted, 75.3%
 X02    gemm_engine ECO routing  -92.7     -2,842       -78.1    1,857    10,519 ECO on R04, own estimate
 R04e   gemm_engine final        -173.1    -24,515      -102.6   ..       10,667 extracted, 75.7%
-E11    gemm_engine placement    -9.5      -26.8        9.2      ..       ..    297 x 385 um
-C11    gemm_engine clock tree   -75.9     -10,702      2.6      ..       ..    E11 placement
-R05    gemm_engine routing      -349.5    -150,168     -192.8   1,161    1,909 three detailed passes, extracted
-R05e   gemm_engine final        -342.4    -64,216      -53.1    1,164    1,571 ECO on R05, extracted, 75.6%
-====== =========== ============ ========= ============ ======== ======== ===== =================
+E11    gemm_engine placement    -9.5      -26.8        9.2      ..       ..     297 x 385 um
+C11    gemm_engine clock tree   -75.9     -10,702      2.6      ..       ..     E11 placement
+R05    gemm_engine routing      -349.5    -150,168     -192.8   1,161    1,909  three detailed passes, extracted
+R05e   gemm_engine final        -342.4    -64,216      -53.1    1,164    1,571  ECO on R05, extracted, 75.6%
+C12    gemm_engine clock tree   -86.2     -14,326      5.1      ..       ..     E11, tree by region
+C13    gemm_engine clock tree   -86.4     -14,328      5.1      ..       ..     C12 with scan heads
+R07    gemm_engine routing      -189.4    -36,564      -77.7    479      1,690  three passes, placement RC
+====== =========== ============ ========= ============ ======== ======== ====== =================
 
 Function runs are listed in the following table.
 
@@ -60,11 +63,11 @@ B01    bench        workload fails, rows per cycle 0.8357                bench-t
 B02    bench        11 of 11 runs pass, rows per cycle 1.0               bench-throughput.rst
 M01    mutants      cannot run, runs fail on the netlist form of the RTL mutants-slot-table.rst
 M02    mutants      engine 27 of 30 and 20 of 20, tile passes            mutants-slot-table.rst
-S01    gemm_tile    full sign-off on T05, fails slack, electrical, record tile-signoff.rst
+S01    gemm_tile    full sign-off on T05, fails slack, electrical, recor d tile-signoff.rst
 S02    gemm_tile    full sign-off on T06, every check passes but record  tile-signoff.rst
 S03    gemm_tile    full sign-off on T06 with --record at 641c5db, every tile-signoff.rst
                     check passes, record open only on its pending row
-S04    gemm_tile    full sign-off on T06 at bf2c17a: SIGNOFF PASS         tile-signoff.rst
+S04    gemm_tile    full sign-off on T06 at bf2c17a: SIGNOFF PASS        tile-signoff.rst
 M03    mutants      engine 26 of 30 and 20 of 20 on a7cbe71 with the     verification.rst, section 8
                     drain-rate check (build/signoff-mut)
 K01    scan_shift   tile T06: 4 chains pass; engine C05: 16 chains pass  engine-clock-tree.rst
@@ -76,42 +79,42 @@ F02    flat_timing  development run on clock tree C05, no engine wire    engine-
 P01    gemm_engine  early sign-off on the C05 database (ideal clocks, no index.rst
                     parasitics): lock, placement, exceptions,
                     constrained and sdc pass
-G01    gemm_engine  global route alone on C05, five congestion          engine-clock-tree.rst
+G01    gemm_engine  global route alone on C05, five congestion           engine-clock-tree.rst
                     iterations: stopped after 55 minutes, no figure
-G02    gemm_engine  global route alone on C05 without the clock nets'   engine-routing.rst
+G02    gemm_engine  global route alone on C05 without the clock nets'    engine-routing.rst
                     rules: 148,403 overflows in 78 s
-G03    gemm_engine  global route alone on E08: 76,223 overflows with M7 engine-routing.rst
+G03    gemm_engine  global route alone on E08: 76,223 overflows with M7  engine-routing.rst
                     on top, 3,569 with M8 at no capacity
-C06    gemm_engine  scripted tile and SRAM branches and leaf balance,   engine-clock-tree.rst
+C06    gemm_engine  scripted tile and SRAM branches and leaf balance,    engine-clock-tree.rst
                     development runs on the E07 placement
-C07    gemm_engine  tree on E08, 90th-percentile target: registers 569  engine-clock-tree.rst
+C07    gemm_engine  tree on E08, 90th-percentile target: registers 569   engine-clock-tree.rst
                     to 638 ps; repairs stopped with EST-0104
-R01    gemm_engine  routing on C08, unbounded detailed route: 74,064    engine-routing.rst
+R01    gemm_engine  routing on C08, unbounded detailed route: 74,064     engine-routing.rst
                     and 47,943 violations after two passes, stopped
-R02    gemm_engine  routing on C08 bounded at four passes: ended        engine-routing.rst
+R02    gemm_engine  routing on C08 bounded at four passes: ended         engine-routing.rst
                     without a message in the third, no database
-S05    gemm_engine  sign-off on R03 in three parts (logic, layout,      engine-routing.rst
+S05    gemm_engine  sign-off on R03 in three parts (logic, layout,       engine-routing.rst
                     timing, project; decks; function): fails routing,
                     parasitics, electrical, slack, clocks, ir, lvs,
                     structure, equiv, rtl; 18 checks pass
 K02    scan_shift   engine R03: 16 chains pass                           engine-routing.rst
 F03    flat_timing  routed engine R03: views up to 186.5 ps from flat,   engine-routing.rst
                     fails; clock part stopped on an SDC error
-F04    flat_timing  clock part on R03 after the SDC fix: engine         engine-corner.rst
+F04    flat_timing  clock part on R03 after the SDC fix: engine          engine-corner.rst
                     insertion up to 711.4 ps, skew 118.2 ps at SS, fails
 I01    gemm_engine  static IR of eight grids on the E09 floorplan,       engine-corner.rst
                     macro powers of S05: 3.12% to 1.24%
 G04    gemm_engine  global route alone on E09: 8,830 overflows with two  engine-corner.rst
                     iterations, 865 with twenty
-R04a   gemm_engine  route stage on C09: EST-0104 in the clock balance,  engine-corner.rst
+R04a   gemm_engine  route stage on C09: EST-0104 in the clock balance,   engine-corner.rst
                     global route -1,878 ps, no database
-S06    gemm_engine  sign-off on R04 in four parts: ir, structure and    engine-corner.rst
+S06    gemm_engine  sign-off on R04 in four parts: ir, structure and     engine-corner.rst
                     16 more pass; routing, lvs, parasitics, slack,
                     clocks, electrical, equiv, rtl open; drc not run
 K03    scan_shift   engine R04: 16 chains pass                           engine-corner.rst
 F05    flat_timing  routed engine R04: views up to 176.8 ps from flat,   engine-corner.rst
                     insertion up to 753.5 ps, skew 166.5 ps, fails
-X01    gemm_engine  ECO on R04 with an incremental global route: 1.99   engine-eco.rst
+X01    gemm_engine  ECO on R04 with an incremental global route: 1.99    engine-eco.rst
                     million violations at 70% of the first detailed
                     pass, stopped
 D01    gemm_engine  one detailed pass on the unchanged R04: wires kept,  engine-eco.rst
@@ -125,9 +128,16 @@ S07    gemm_engine  full sign-off on R04e in one run with --record: 19   engine-
                     pass; routing, drc, lvs, slack, clocks, electrical,
                     equiv, rtl, parasitics open; goals and record failed
                     only on their stale pending rows
-S08    gemm_engine  slack, clocks and routing on R05e: setup -341.1 ps  engine-eco.rst
+S08    gemm_engine  slack, clocks and routing on R05e: setup -341.1 ps   engine-eco.rst
                     at SS, hold -53.1 ps at FF, 1,349 rule markers
-S09    gemm_engine  equiv and rtl on R05e with the tiles' column-0      engine-regions.rst
+S09    gemm_engine  equiv and rtl on R05e with the tiles' column-0       engine-regions.rst
+                    scan_in pins held at 0 in functional mode: every
+                    item passes, nothing undecided
+K05    scan_shift   engine tree C12a with seven lockup latches: 16       engine-regions.rst
+                    chains pass
+S10    gemm_tile    make signoff from a clean clone of 2b46b60: SIGNOFF  engine-regions.rst
+                    PASS (26 checks pass)
+S09    gemm_engine  equiv and rtl on R05e with the tiles' column-0       engine-regions.rst
                     scan_in pins held at 0 in functional mode: every
                     item passes, nothing undecided
 K05    scan_shift   engine tree C12a with seven lockup latches: 16       engine-regions.rst

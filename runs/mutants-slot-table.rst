@@ -2,9 +2,9 @@
 .. mutants-slot-table.rst : runs M01 and M02, mutant check
 .. ---------------------------------------------------------------------------
 
-=======================================
+=========================
 M01 and M02: mutant check
-=======================================
+=========================
 
 1 Symptom
 =========

@@ -2,9 +2,9 @@
 .. tile-placement.rst : runs T01 and T02, first tile placements
 .. ---------------------------------------------------------------------------
 
-=======================================
+==================================
 T01 and T02: first tile placements
-=======================================
+==================================
 
 1 Symptom
 =========

@@ -2,9 +2,9 @@
 .. tile-signoff.rst : runs S01 to S04, full sign-off of the tile
 .. ---------------------------------------------------------------------------
 
-=======================================
+=====================================
 S01: first full sign-off of gemm_tile
-=======================================
+=====================================
 
 1 Run
 =====
