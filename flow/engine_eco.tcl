@@ -206,90 +206,11 @@ catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 2}
 set_dont_use [get_lib_cells HB*]
 eco_report hold
 
-# ---------------------------------------------------------------------------
-# Spine repeaters
-# ---------------------------------------------------------------------------
-
-# The vector bus's 513 wires run from the north band to the south band down
-# the spine, about 300 um. Placement keeps them unbuffered (don't touch),
-# planned on M7 over the tile edges, but the router lays them on M3 in the
-# spine (293.6 of 321.0 um on one wire of R05e). Unrepeated they reached the
-# south registers at up to 1.45 ns of slew at SS (S07), against sign-off's
-# 320 ps. Every net whose pins all lie within 60 um of the
-# spine's centre line and which spans more than 200 um from north to south
-# gets two repeaters in the spine, at a third and two thirds of its span,
-# spread across the spine's width. They come after the repairs, since the
-# nets they split would read without parasitics; a repeated wire is faster,
-# which takes nothing from setup.
-set dbu [$block getDbUnitsPerMicron]
-set west_edge 0
-set east_edge [[$block getDieArea] xMax]
-set die_middle [expr {$east_edge / 2}]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "gemm_tile"} {
-        set box [$inst getBBox]
-        if {[$box xMin] + [$box xMax] < 2 * $die_middle} {
-            set west_edge [expr {max($west_edge, [$box xMax])}]
-        } else {
-            set east_edge [expr {min($east_edge, [$box xMin])}]
-        }
-    }
-}
-set spine_center [expr {($west_edge + $east_edge) / 2}]
-set spine_width  [expr {$east_edge - $west_edge}]
-set repeater_master [$db findMaster BUFx4f_ASAP7_75t_L]
-set repeated 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net getITermCount] < 2 || [$net getBTermCount] > 0} {
-        continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-        continue
-    }
-    set loads {}
-    set inside 1
-    set low  1e12
-    set high 0
-    foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] found x y
-        if {abs($x - $spine_center) > 60 * $dbu} {
-            set inside 0
-            break
-        }
-        set low  [expr {min($low, $y)}]
-        set high [expr {max($high, $y)}]
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    if {!$inside || $high - $low < 200 * $dbu} {
-        continue
-    }
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set far_y [expr {$driver_y > ($low + $high) / 2 ? $low : $high}]
-    $net setDoNotTouch 0
-    foreach load $loads {
-        $load disconnect
-    }
-    set input $net
-    foreach third {1 2} {
-        set name eco_spine_repeater_${repeated}_$third
-        set repeater [odb::dbInst_create $block $repeater_master $name]
-        set output [odb::dbNet_create $block ${name}_net]
-        set x [expr {$west_edge + (($repeated % 16) + 0.5) * $spine_width / 16}]
-        set y [expr {$driver_y + $third * ($far_y - $driver_y) / 3}]
-        $repeater setLocation [expr {int($x)}] [expr {int($y)}]
-        $repeater setPlacementStatus PLACED
-        [$repeater findITerm A] connect $input
-        [$repeater findITerm Y] connect $output
-        set input $output
-    }
-    foreach load $loads {
-        $load connect $input
-    }
-    incr repeated
-}
-puts "eco: $repeated spine nets repeated twice"
+# The vector bus's 513 wires, which the router lays on M3 down the spine,
+# stay unrepeated here. Two repeaters a wire in the spine (X04 on R07)
+# legalized with at most 11.1 um of movement, but the global route then left
+# 16,988 overflows, most of them in the spine, and the first detailed pass
+# 90,145 violations, against 1,164 and 18,100 in the ECO on R05 without
+# them. The bus needs a floorplan answer instead.
 
 eco_route eco

@@ -120,17 +120,23 @@ routed database 16 split buffers came off, and the tile pins read
 (``r0c0``, ``r1c0``, ``r1c1``, ``r2c0``, ``r2c3``) arrived at 385.2 to
 391.6 ps at SS, against 463.0 to 552.9 ps behind the splits.
 
-6 Vector bus
-============
+6 Vector bus (X04)
+=================
 
 Placement keeps the vector bus's 513 wires unbuffered, driven by an INVx4
 beside each first-stage flop, planned on M7 over the tile edges. On R05e
 the router laid one of them, ``north_data[372]``, 293.6 um on M3 in the
 spine out of 321.0 um, and sign-off read 1.45 ns of slew at its second
-stage (S07). The ECO now gives each net whose pins lie within 60 um of the
-spine's centre line and which spans more than 200 um two BUFx4f repeaters
-in the spine, at its thirds, after the repairs. On R05's routed database
-the 1,026 repeaters legalized with at most 11.1 um of movement.
+stage (S07). A trial ECO on R07 (X04) gave each net whose pins lie within
+60 um of the spine's centre line and which spans more than 200 um two
+BUFx4f repeaters in the spine, at its thirds, after the repairs: 515 nets,
+the bus's 513 and two more. The 1,030 repeaters legalized with at most
+11.1 um of movement (on R05's database), but the ECO's global route then
+left 16,988 overflows, most of them in the spine between y = 100 and
+300 um, and its first detailed pass 90,145 violations, against 1,164 and
+18,100 in the ECO on R05 without them. X04 was stopped there, and the ECO
+stage leaves the bus unrepeated. The bus needs a floorplan answer: a wider
+spine, or a layer that the router keeps for it.
 
 7 Clean checkout (S10)
 ======================
@@ -163,3 +169,43 @@ lie on the eight tile-pin splits and about 300 on the scan enable tree's
 leaf nets in the south band, which holds most of the rest (y below 75 um).
 The rows over the middle of the array, where R05's register tree crossed
 the tiles, now hold few.
+
+9 ECO on R07
+============
+
+The ECO stage of commit f184f27 on R07, ten threads:
+
+========================== =========== ============ =========== ============
+Step (ECO's own estimate)  Setup WNS   Setup TNS    Hold WNS    Hold TNS
+========================== =========== ============ =========== ============
+R07 extracted              -160.9      -44,940      -58.0       -20,852
+16 tile-pin splits off     -161.0      -38,109      -58.0       -18,844
+2,137 trims on 520 leaves  -135.2      -34,237      -40.2       -5,462
+setup by sizing            -91.2       -2,517       -79.3       -14,499
+hold, 15 ps margin         -91.2       -12,148      -45.0       -9,229
+========================== =========== ============ =========== ============
+
+Against R05 (setup -349.5 ps, hold -192.8 ps extracted), the regions took
+188.6 ps off the worst setup path and 134.8 ps off the worst hold. The
+register leaves lay from 588.5 to 707.8 ps at SS, and the 90th-percentile
+target was 691.8 ps, so the trims (2,137 against 874 on R05) lift most
+leaves by up to 100 ps. The tile pins' splits came off as section 5
+describes, and the spine repeaters went onto 515 nets, the vector bus's
+513 and two more that met the same test.
+
+The hold repair inserted only 24 buffers and stopped with RSZ-0064. Its
+worst endpoints are the loader's entry registers, fed from the ``wl_tdata``
+ports. A trial on a copy of R07 (X03) repaired hold there with
+``-allow_setup_violations``: 910 buffers took hold to +15.0 ps, but setup
+fell to -263.7 ps (TNS -130.3 ns), so those paths are short and long at
+once. The cause lies in the clock, at FF: the port budgets count from a
+south register, whose leaf is reached through eight trims at 9 ps each at
+FF, while the loader's entry registers hang from the west region's tree,
+whose root buffer drives a wire of 81.4 ps at FF and whose first feed stage
+takes 70.9 ps. Balanced with trims at SS, the wire-heavy west region comes
+about 100 ps after the south at FF (480.5 against 375.4 ps on the worst
+path). Wire-dominated stages scale less from SS to FF than the trims'
+cells, so a balance at one corner leaves skew at the other. The next step
+is a tree whose stages carry short wires in every region (a wire limit on
+the feeds and the regions' upper levels, about 60 um), so that all
+branches scale alike, and a balance that reads both corners.

@@ -137,9 +137,11 @@ K05    scan_shift   engine tree C12a with seven lockup latches: 16       engine-
                     chains pass
 S10    gemm_tile    make signoff from a clean clone of 2b46b60: SIGNOFF  engine-regions.rst
                     PASS (26 checks pass)
-S09    gemm_engine  equiv and rtl on R05e with the tiles' column-0       engine-regions.rst
-                    scan_in pins held at 0 in functional mode: every
-                    item passes, nothing undecided
-K05    scan_shift   engine tree C12a with seven lockup latches: 16       engine-regions.rst
-                    chains pass
+X03    gemm_engine  ECO hold repair on a copy of R07 with                engine-regions.rst
+                    -allow_setup_violations: hold +15.0 ps, setup
+                    -263.7 ps
+X04    gemm_engine  ECO on R07 with two repeaters on each vector bus     engine-regions.rst
+                    wire: 16,988 global-route overflows in the spine,
+                    90,145 violations after the first detailed pass,
+                    stopped
 ====== ============ ==================================================== ===========================
