@@ -439,8 +439,18 @@ database therefore reads the extracted wires, takes the 90th percentile of
 the register leaves' mean arrivals at SS as the target, and delays every
 leaf that lies more than 8 ps ahead of its target (the register target, the
 tile flops at their pin plus 176 ps, each SRAM its lead ahead) by buffers in
-front of its driver. The same stage then repairs setup by sizing and hold by
-delay buffers, and routes the design again.
+front of its driver; the leaves behind one clock gate share the trims that
+all of them need, in front of the gate. The same stage then repairs setup by
+sizing and hold by delay buffers, and routes the design again. The tiles'
+and SRAMs' clock pins hang straight from their branch buffers: the tree
+stage's leaf-slew splits leave them out, since a split buffer for a tile
+pin can only stand beside the tile.
+
+The balance is made at SS. A branch whose delay lies mostly in its wires
+speeds up less from SS to FF than a chain of buffers, so branches balanced
+at SS with trims can part at FF; on R07 the west region came about 100 ps
+after the south at FF. Short wires in every stage of the tree keep the
+branches alike at both corners.
 
 7.2 Power
 ---------

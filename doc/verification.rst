@@ -262,8 +262,10 @@ The testbench does not cover the following, and each needs another check.
 
 * Scan: ``scan_out`` is not checked, and ``scan_en`` stays at 0.
   ``test_mode`` is 1 only in ``test=test_mode``, which checks the resets. The
-  scan shift is to be covered by a simulation of its own, which is not
-  written yet.
+  scan shift is covered by ``scripts/scan_shift.sh``, a zero-delay
+  simulation of each level's final netlist through every chain, lockup
+  latches included. It checks the chains' order and length, not their
+  timing, which sign-off's shift mode checks.
 * Wrapping: the INT32 wrap of the sums is in the scoreboard and the model, but
   no test runs enough passes to reach it. PASSES is not run past 2^16.
 * Same-cycle events: a STATUS flag set in the cycle of its W1C, and an APB

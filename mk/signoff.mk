@@ -21,7 +21,8 @@ signoff-engine: $(BUILD)/gemm_engine/final.gds
 # ---------------------------------------------------------------------------
 
 # Shift simulation of each level's final netlist against its traced chains
-.PHONY: check-scan-shift-tile check-scan-shift-engine check-scan-shift-tile-bad check-scan-shift-engine-bad
+.PHONY: check-scan-shift-tile check-scan-shift-engine check-scan-shift-tile-bad check-scan-shift-engine-bad \
+        check-scan-shift-engine-lockup-bad
 
 check-scan-shift-tile: $(BUILD)/gemm_tile/final.odb
 	BUILD=$(BUILD) scripts/scan_shift.sh tile
@@ -42,6 +43,14 @@ check-scan-shift-engine-bad: $(BUILD)/gemm_engine/final.odb
 	@grep -q "^chain .*FAIL" $(BUILD)/scan_shift/engine/bad/result.txt \
 	    || { echo "check-scan-shift-engine-bad: no chain failed"; exit 1; }
 	@echo "check-scan-shift-engine-bad: failed as expected"
+
+# The lockup case feeds one lockup latch from the wrong net, so that the
+# trace through the latches is seen to fail as well.
+check-scan-shift-engine-lockup-bad: $(BUILD)/gemm_engine/final.odb
+	@BUILD=$(BUILD) CHECK_CASE=tests/cases/scan_shift_lockup_bad.tcl scripts/scan_shift.sh engine || true
+	@grep -q "^chain .*FAIL" $(BUILD)/scan_shift/engine/bad/result.txt \
+	    || { echo "check-scan-shift-engine-lockup-bad: no chain failed"; exit 1; }
+	@echo "check-scan-shift-engine-lockup-bad: failed as expected"
 
 # ---------------------------------------------------------------------------
 # Flat timing and engine clock

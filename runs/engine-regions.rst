@@ -78,7 +78,10 @@ seven such links, five from ``pclk`` to ``clk``. On C12a the shift
 simulation passes all 16 chains through them (K05), with
 ``scripts/scan_shift.py`` now tracing through a latch as through a buffer.
 The simulation is zero-delay, so it shows the chains' order and not the
-latches' timing, which the shift mode's hold check judges. The shift
+latches' timing, which the shift mode's hold check judges. Its new bad case,
+``tests/cases/scan_shift_lockup_bad.tcl``, feeds the first lockup latch from
+its launching flop's D net; on C13 the check then failed chain 8 ("ends at
+net ``_01224_`` after 24 flops") and passed the other 15 (K06). The shift
 SDC leaves the functional crossings from ``pclk`` to ``clk`` without a hold
 check where they end on a scan flop's D pin, which captures nothing in
 shift; on R05e this took the request synchronizer's D path (-495.7 ps) out
@@ -121,7 +124,7 @@ routed database 16 split buffers came off, and the tile pins read
 391.6 ps at SS, against 463.0 to 552.9 ps behind the splits.
 
 6 Vector bus (X04)
-=================
+==================
 
 Placement keeps the vector bus's 513 wires unbuffered, driven by an INVx4
 beside each first-stage flop, planned on M7 over the tile edges. On R05e
@@ -173,7 +176,8 @@ the tiles, now hold few.
 9 ECO on R07
 ============
 
-The ECO stage of commit f184f27 on R07, ten threads:
+The ECO stage of commit f184f27 on R07 (X04, ten threads), to the end of
+its repairs:
 
 ========================== =========== ============ =========== ============
 Step (ECO's own estimate)  Setup WNS   Setup TNS    Hold WNS    Hold TNS

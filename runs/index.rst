@@ -135,6 +135,7 @@ S09    gemm_engine  equiv and rtl on R05e with the tiles' column-0       engine-
                     item passes, nothing undecided
 K05    scan_shift   engine tree C12a with seven lockup latches: 16       engine-regions.rst
                     chains pass
+K06    scan_shift   lockup bad case on C13: chain 8 fails, as it must    engine-regions.rst
 S10    gemm_tile    make signoff from a clean clone of 2b46b60: SIGNOFF  engine-regions.rst
                     PASS (26 checks pass)
 X03    gemm_engine  ECO hold repair on a copy of R07 with                engine-regions.rst

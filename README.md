@@ -13,35 +13,39 @@ pass-through spine of the vector unit's bus. The engine performs 512 base and
 
 **Status: the tile is signed off, the engine is not.** The tile `gemm_tile`
 has been taken to GDS and hand-off views, and its full sign-off run S04
-ended in SIGNOFF PASS. The engine `gemm_engine` now has an ECO stage after
-routing (`flow/engine_eco.tcl`), which balances the clock leaves again on
-the extracted wires, repairs setup by sizing and hold by delay buffers, and
-routes the design again. On the routed layout R04 it took setup at SS from
--293.3 ps to -173.1 ps (R04e), but its hold buffers filled the weight
-loader's corner, so that the detailed route left 10,519 violations against
-3,444, and hold at FF stays at -102.6 ps on the feeder's SRAM inputs. A new
-placement with the corner at 35% density in global placement (E11) routed
-with 1,909 violations and 70 in the corner (R05), but its register tree left
-a branch across the tiles 200 ps late. The full sign-off run S07 on R04e,
-in one run with `--record`, passes placement, size, design, structure,
-crossings, grid, coverage, bench, corners, macros, gatesim, power, IR drop,
-the constraint checks and mutants, and leaves routing, LVS, slack, clocks,
-electrical, DRC, equivalence and RTL matching open (`runs/engine-eco.rst`).
-Goals and record passed their own items, and the run ended in SIGNOFF FAIL
-only on two stale rows of the pending list, which are now removed. Its
-figures stand in `runs/signoff.csv`. Parasitics stays open on a fault of
-the check itself, retried with signoff 1.6d. The pictures show the
-routed engine R04e with its clock wires, the placement density of E11 with
-the 16 tiles, the spine, the west macro column and the south band of
-accumulators, and the routed tile. Open items are listed in
-`signoff/pending`, and runs are described in `runs/index.rst`. R04e was
-built by the placement and tree stages of commit c35f8be and the ECO stage
-of commit df313eb. The committed flow places the engine as E11 does, so a
-clean build now leads to the R05 layout with the ECO stage on it (R05e). R05e
-was finished (1,571 rule markers, hold -53.1 ps at FF, setup -342.4 ps at
-SS on the register tree's late branches), and only sign-off's slack, clocks and
-routing checks ran on it (S08: 1,349 rule markers, 26 to 41 port registers
-over the skew limit against 113 to 126 on R04e).
+ended in SIGNOFF PASS; `make signoff` from a clean clone of commit 2b46b60
+rebuilt it and ended in SIGNOFF PASS again (S10). The engine `gemm_engine`
+is routed, finished and streamed to GDS, and misses timing and routing
+sign-off. Its clock tree now has one register tree for each region that
+holds registers (the west column, the north band and the south band), fed
+by buffer chains of one length that run round the tiles, so that no branch
+crosses the array; scan chains change clock through lockup latches, and
+the two scan heads that crossed the array run round it. The ECO stage after
+routing takes tile-pin splits off, balances the clock leaves on the
+extracted wires, repairs setup by sizing and hold by delay buffers, and
+routes the design again. The latest layout, R07e, was built from the E11
+placement by the tree stage of commit 75aee7a (C13) and the ECO of commit
+96e4421; the committed tree stage no longer splits tile pins at all, so a
+clean build differs from it there.
+R07, the route of C13, left 479 global-route overflows against R05's
+1,161 and 1,690 detailed-route violations against 1,909; extracted, it
+reads setup -160.9 ps at SS and hold -58.0 ps against R05's -349.5 ps and
+-192.8 ps (`runs/engine-regions.rst`). The ECO on it balanced the leaves
+and repaired setup to -91.2 ps in its own estimate, but its hold repair
+stopped at -45.0 ps on the loader's port paths: with the trims balanced at
+SS, the wire-heavy west region comes about 100 ps after the south at FF.
+{R07E_FINAL}
+The last full sign-off run, S07 on the older layout R04e, passes
+placement, size, design, structure, crossings, grid, coverage, bench,
+corners, macros, gatesim, power, IR drop, the constraint checks and
+mutants, and leaves routing, LVS, slack, clocks, electrical and DRC open;
+equivalence and RTL matching now pass on R05e (S09). Parasitics stays open
+on a fault of the check itself, retried with signoff 1.6d.
+Open items are listed in `signoff/pending`, and runs are described in
+`runs/index.rst` and `runs/engine-regions.rst`. The pictures show the routed
+engine R07e, the placement density of E11 with the 16 tiles, the spine,
+the west macro column and the south band of accumulators, and the routed
+tile.
 
 The RTL is frozen at commit a7cbe71. A later change to `rtl/` needs a
 reason from a sign-off report, a review finding or a failing test.
