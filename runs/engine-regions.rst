@@ -146,9 +146,12 @@ spine, or a layer that the router keeps for it.
 
 ``make signoff`` from a clean clone of commit 2b46b60, with four threads,
 rebuilt the tile to GDS and its views and ran its full sign-off: SIGNOFF
-PASS (26 checks pass; lock and seven others not applicable). The engine's
-stages followed in the same run and had not ended when this record was
-written.
+PASS (26 checks pass; lock and seven others not applicable). Its tile views
+differ slightly from those of T06, which was built in a folder that was not
+clean (area 3,026.3 against 3,026.9 um2 in the SS view). The engine's
+stages followed in the same run: its placement read -26.4 ps at SS against
+E11's -9.5 ps, and its tree -103.9 ps against C11's -75.9 ps. Its route had
+not ended when this record was written.
 
 8 Routing of C13 (R07)
 ======================
