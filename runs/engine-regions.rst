@@ -150,8 +150,8 @@ PASS (26 checks pass; lock and seven others not applicable). Its tile views
 differ slightly from those of T06, which was built in a folder that was not
 clean (area 3,026.3 against 3,026.9 um2 in the SS view). The engine's
 stages followed in the same run: its placement read -26.4 ps at SS against
-E11's -9.5 ps, and its tree -103.9 ps against C11's -75.9 ps. Its route had
-not ended when this record was written.
+E11's -9.5 ps, and its tree -103.9 ps against C11's -75.9 ps. The run was
+stopped in the engine's route stage to give the machine to R07e.
 
 8 Routing of C13 (R07)
 ======================
@@ -216,3 +216,70 @@ cells, so a balance at one corner leaves skew at the other. The next step
 is a tree whose stages carry short wires in every region (a wire limit on
 the feeds and the regions' upper levels, about 60 um), so that all
 branches scale alike, and a balance that reads both corners.
+
+10 Final database of the ECO on R07 (R07e)
+==========================================
+
+With the spine repeaters taken out again (commit 96e4421), the ECO ran on
+R07 to the end with eleven threads; its steps up to the hold repair gave
+the figures of section 9 again. Its global route left 94 overflows
+(R05e's ECO: 1,164), and its detailed route 16,733, 2,424 and 1,401
+violations over its three passes (R05e: 18,100, 2,621 and 1,771). The
+finish stage then gave, extracted:
+
+====== =========== =========== ========== =========== ============
+Corner Setup WNS   Setup TNS   Hold WNS   Hold TNS    Clock slew
+====== =========== =========== ========== =========== ============
+SS     -251.2 ps   -34.0 ns    -19.5 ps   -0.2 ns     92.4 ps
+TT     -120.7 ps   -0.1 ns     -30.2 ps   -0.2 ns     86.4 ps
+FF     -36.1 ps    0           -57.0 ps   -3.3 ns     83.9 ps
+====== =========== =========== ========== =========== ============
+
+against R05e's -342.4 ps and -64.2 ns of setup at SS and -53.1 ps of hold
+at FF, with 1,226 rule markers against 1,571, 15.5% SLVT and 75.6%
+utilization. The worst setup endpoint at SS is a single one,
+``u_config.response_data[10]`` (-251.2 ps); the next are the accumulators'
+sums (``g_acc[9].sum[63]``, -139.0 ps) and the loader's entries
+(-134.4 ps). The worst hold endpoints at FF are the loader's entries, as
+section 9 foresaw. Of the 1,401 routing violations, 389 lie against the
+supply nets, and most of the rest in the south band (y below 75 um) and
+the loader's corner; the rows over the array are nearly clean.
+
+11 Sign-off on R07e (S11)
+=========================
+
+One run of 20 checks on R07e (``--only``, eight jobs, 22 minutes, from a
+copy of the configuration that names R07e's database and GDS, so the
+pending list did not apply and open items show as failures). It passes
+lock, size, placement, structure (the lockup latches under ``[[allow]]``),
+equiv, rtl, corners, grid, macros, constrained and sdc. It fails:
+
+* routing: 973 rule markers (R04e in S07: 10,204), most of them cut and
+  metal spacing in the south band and against the supply nets;
+* lvs: 37 shorts (R04e: 137), VDD to VSS among them;
+* slack: setup -251.2 ps at SS on one path, ``status_passes[10]`` to
+  ``u_config.response_data[10]``, 1,109 endpoints at SS; hold -54.2 ps at
+  FF from the ``wl_tdata`` ports to the loader's entries (228 endpoints).
+  Shift mode is no worse than functional mode: the lockups took the
+  -515.7 ps of R04e's scan links away;
+* clocks: port registers up to 57.2 ps from the mean at FF against a limit
+  of 41.7 ps (56 of 2,527; R04e: 75.9 ps, 118), and clock slew 86.4 ps at TT
+  at 11 pins (limit 60 ps);
+* electrical: 468 pins over the slew limit, the vector bus at up to 1.43 ns;
+* parasitics: the 5,572 abutted tile pin nets, which ``scripts/abutted_nets.tcl``
+  accounts for on R07e (A01);
+* crossings: ``scan_lockup_6`` hangs on the core reset synchronizer's first
+  stage, whose chain changes clock right after it, so the first stage feeds
+  two loads. A change that moves the first stage behind a flop of its own
+  clock found none ahead of it in that chain and was not kept;
+* exceptions: the check finds no path for the shift SDC's hold false path
+  from ``pclk`` through the scan flops' D pins to ``clk``, while the shift
+  mode's slack shows those D paths excluded. The exception is to name the
+  crossing D pins instead.
+
+The own checks on R07e: scan shift passes all 16 chains through the seven
+lockups (K07); every unwired net is an abutted tile pin pair (A01); the
+engine's clock skew is 91.2, 82.4 and 84.3 ps at SS, TT and FF, within the
+100 ps limit, and its insertion 745.7 ps at SS, over the 595 ps limit, and
+within it at TT and FF (F07). Flat timing against the tile's views was not
+run on R07e.

@@ -52,6 +52,7 @@ R05e   gemm_engine final        -342.4    -64,216      -53.1    1,164    1,571  
 C12    gemm_engine clock tree   -86.2     -14,326      5.1      ..       ..     E11, tree by region
 C13    gemm_engine clock tree   -86.4     -14,328      5.1      ..       ..     C12 with scan heads
 R07    gemm_engine routing      -189.4    -36,564      -77.7    479      1,690  three passes, placement RC
+R07e   gemm_engine final        -251.2    -33,975      -57.0    94       1,401  ECO on R07, extracted, 75.6%
 ====== =========== ============ ========= ============ ======== ======== ====== =================
 
 Function runs are listed in the following table.
@@ -136,6 +137,13 @@ S09    gemm_engine  equiv and rtl on R05e with the tiles' column-0       engine-
 K05    scan_shift   engine tree C12a with seven lockup latches: 16       engine-regions.rst
                     chains pass
 K06    scan_shift   lockup bad case on C13: chain 8 fails, as it must    engine-regions.rst
+K07    scan_shift   engine R07e with seven lockups: 16 chains pass       engine-regions.rst
+A01    abutted_nets engine R07e: 5,572 unwired nets, all abutted pairs     engine-regions.rst
+F07    flat_timing  clock part on R07e: skew 91.2, 82.4 and 84.3 ps at    engine-regions.rst
+                    SS, TT and FF; insertion 745.7 ps at SS, fails
+S11    gemm_engine  20 checks on R07e: 11 pass; routing (973 markers),   engine-regions.rst
+                    lvs (37 shorts), slack, clocks, electrical,
+                    parasitics, crossings and exceptions fail
 S10    gemm_tile    make signoff from a clean clone of 2b46b60: SIGNOFF  engine-regions.rst
                     PASS (26 checks pass)
 X03    gemm_engine  ECO hold repair on a copy of R07 with                engine-regions.rst
