@@ -150,8 +150,9 @@ PASS (26 checks pass; lock and seven others not applicable). Its tile views
 differ slightly from those of T06, which was built in a folder that was not
 clean (area 3,026.3 against 3,026.9 um2 in the SS view). The engine's
 stages followed in the same run: its placement read -26.4 ps at SS against
-E11's -9.5 ps, and its tree -103.9 ps against C11's -75.9 ps. The run was
-stopped in the engine's route stage to give the machine to R07e.
+E11's -9.5 ps, and its tree -103.9 ps against C11's -75.9 ps. Its route stage
+ended with 1,829 detailed-route violations, and the run was stopped in the
+ECO stage to give the machine to R07e.
 
 8 Routing of C13 (R07)
 ======================

@@ -93,8 +93,9 @@ from a clean clone of commit 2b46b60, on four threads, rebuilt the tile
 and its full sign-off ended in SIGNOFF PASS (S10). Its tile views differ
 slightly from those of T06 (area 3,026.3 against 3,026.9 um2), and the
 engine placed from them in the same run read -26.4 ps at SS against E11's
--9.5 ps, and -103.9 ps after the tree against C11's -75.9 ps. The run was
-stopped in the engine's route stage to give the machine to R07e.
+-9.5 ps, and -103.9 ps after the tree against C11's -75.9 ps. Its route stage
+ended with 1,829 detailed-route violations, and the run was stopped in the
+ECO stage to give the machine to R07e.
 
 ## Own checks
 
