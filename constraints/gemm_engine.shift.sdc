@@ -66,12 +66,12 @@ set_max_delay $shift_period -to   [concat $core_outputs $apb_outputs]
 # Clock domain crossings
 # ---------------------------------------------------------------------------
 
-# In shift every scan flop takes SI, so the functional crossings from pclk
-# to clk, which end on the flops' D pins, capture nothing and have no hold
-# check. The chains' own steps between the clocks end on SI pins and keep
-# theirs, through their lockup latches, which this list leaves out. The
-# synthesized netlist has no scan flops yet, and so no such pins.
-set scan_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
-if {[llength $scan_data_pins]} {
-    set_false_path -hold -from [get_clocks pclk] -through $scan_data_pins -to [get_clocks clk]
-}
+# In shift every scan flop takes SI, but the D pins keep their checks, and
+# the functional crossings from pclk to clk end on 18 of them: the request
+# and APB reset synchronizers' first stages and the access registers that
+# load the held request. What they capture in shift is overwritten by SI,
+# so those D pins have no hold check against pclk. The chains' own steps
+# between the clocks end on SI pins and keep theirs, through their lockup
+# latches.
+set crossing_registers [get_cells {u_config.u_regs.access_* u_config.u_regs.u_request_sync.first_stage* u_config.u_regs.u_apb_reset_sync.first_stage*}]
+set_false_path -hold -from [get_clocks pclk] -to [get_pins -of_objects $crossing_registers -filter "direction == input && lib_pin_name == D"]

@@ -101,13 +101,41 @@ proc chain_flops {head} {
     return $order
 }
 
+# The second stage of a synchronizer: the register whose D its first
+# stage's output reaches, through inverters and buffers only
+proc second_stage {first} {
+    set front [list [[$first findITerm QN] getNet]]
+    for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {![$iterm isInputSignal] || $inst eq $first} {
+                    continue
+                }
+                if {[$master isSequential] && [[$iterm getMTerm] getName] eq "D"} {
+                    return $inst
+                }
+                if {[regexp {^(INV|BUF)} [$master getName]]} {
+                    lappend next [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set front $next
+    }
+    return ""
+}
+
 proc regroup_chains {} {
     global block dbu scan_chains scan_head scan_tail scan_direction sync_first_stage tile_instance
     set column [expr {4 * $dbu}]
+    set orders [dict create]
+    set total 0
     for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set head  [[$block findBTerm [format $scan_head $chain]] getNet]
         set flops [chain_flops $head]
-        set tail  [subst $scan_tail]
+        incr total [llength $flops]
 
         set keyed {}
         foreach inst $flops {
@@ -125,14 +153,46 @@ proc regroup_chains {} {
             set members [lsort -index 2 [expr {$slot % 2 ? "-decreasing" : "-increasing"}] $members]
             lappend order {*}[lmap entry $members {lindex $entry 0}]
         }
+        dict set orders $chain $order
+    }
 
-        # A synchronizer's first stage must never end a chain.
-        set last [lindex $order end]
-        foreach pattern $sync_first_stage {
-            if {[string match $pattern [$last getName]] && [llength $order] > 1} {
-                set order [lreplace $order end-1 end $last [lindex $order end-1]]
+    # A synchronizer's first stage feeds its second stage and nothing else
+    # of the crossing's logic, so the chain goes on from it to its second
+    # stage: any other successor, or a lockup latch where the chain changes
+    # clock, would be a second load on the first stage. The second stage
+    # leaves its place, in whatever chain, for the link after the first.
+    dict for {chain order} $orders {
+        foreach first $order {
+            set matched 0
+            foreach pattern $sync_first_stage {
+                if {[string match $pattern [$first getName]]} {
+                    set matched 1
+                }
             }
+            if {!$matched} {
+                continue
+            }
+            set second [second_stage $first]
+            if {$second eq ""} {
+                error "no second stage found behind [$first getName]"
+            }
+            dict for {other members} $orders {
+                set index [lsearch -exact $members $second]
+                if {$index >= 0} {
+                    dict set orders $other [lreplace $members $index $index]
+                }
+            }
+            set members [dict get $orders $chain]
+            set index [lsearch -exact $members $first]
+            dict set orders $chain [linsert $members [expr {$index + 1}] $second]
+            puts "scan: [$second getName] follows [$first getName] in chain $chain"
         }
+    }
+
+    set linked 0
+    dict for {chain order} $orders {
+        set head [[$block findBTerm [format $scan_head $chain]] getNet]
+        set tail [subst $scan_tail]
 
         # Links in the new order, with the tail moved to the new last flop
         foreach inst $order {
@@ -146,9 +206,10 @@ proc regroup_chains {} {
             set previous $inst
         }
         $tail connect [[$previous findITerm QN] getNet]
-        if {[llength $order] != [llength $flops]} {
-            error "chain $chain: [llength $order] flops regrouped of [llength $flops]"
-        }
+        incr linked [llength $order]
+    }
+    if {$linked != $total} {
+        error "$linked flops regrouped of $total"
     }
 }
 
