@@ -589,7 +589,7 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set slow_nets [dict create]
 foreach pin [all_registers -clock clk -clock_pins] {
-    if {[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
         continue
     }
     if {[get_property $pin slew_max_rise] > 70.0} {
