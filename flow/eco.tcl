@@ -101,11 +101,14 @@ proc eco_route {stage} {
     global_route -allow_congestion -congestion_iterations 20 \
         -congestion_report_file $build/${stage}_congestion.rpt
 
+    # This is the last route of the database. Three passes left 1,401
+    # violations on R07e, 973 rule markers and 37 shorts at sign-off (S11),
+    # so the router runs four more passes here.
     set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
     detailed_route \
         -output_drc $build/${stage}_drc.rpt \
         -drc_report_iter_step 10 \
-        -droute_end_iter 2 \
+        -droute_end_iter 6 \
         -verbose 1
     puts "eco: [drt::detailed_route_num_drvs] detailed-route violations"
 

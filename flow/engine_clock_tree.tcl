@@ -486,12 +486,21 @@ lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
 # The global router drops non-default rules one net at a time under
 # overflow, which stalls it, so the tree routes with the default rule.
 # The names go as one string, since the builder splits it at spaces and
-# a Tcl list would brace the names that hold escaped brackets.
+# a Tcl list would brace the names that hold escaped brackets. On R07e the
+# latest leaves hung from stages that drove 50 to 80 ps of wire at FF (the
+# west root's branch to the loader's gates, 120 um), and wire-heavy stages
+# scale less from SS to FF than the trims that balance them. The builder
+# is therefore asked for a buffer every 60 um of its branches, as on the
+# feeds, and for even levels across the clock gates. On E13 this
+# took the balanced leaves from 652.6 to 639.0 ps at SS (C14, C14b) with
+# 155 fewer buffers.
 clock_tree_synthesis \
     -clk_nets [join $tree_nets " "] \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list BUFx12f_ASAP7_75t_L \
     -sink_clustering_enable \
+    -distance_between_buffers 60 \
+    -balance_levels \
     -apply_ndr none \
     -repair_clock_nets
 
@@ -654,6 +663,20 @@ detailed_placement
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
+
+# ---------------------------------------------------------------------------
+# Root buffer
+# ---------------------------------------------------------------------------
+
+# The SDC and sign-off drive the clock port from a BUFx2. Loaded with the
+# branches' first buffers and their wires (37.2 fF on C14b), that driver
+# took 96.3 ps and gave 232.5 ps of slew at SS. One buffer at the pin takes
+# the branches instead, and the balance below works on its output.
+set port_loads [lmap iterm [$clock_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set clock_net [branch_buffer clock_port_buffer $trunk_master $root_x $root_y $clock_net]
+move_loads $port_loads $clock_net
+detailed_placement
+puts "root buffer: [llength $port_loads] loads moved behind clock_port_buffer"
 
 # ---------------------------------------------------------------------------
 # Branch balance

@@ -47,9 +47,10 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
 }
+set dropped_nets {}
 proc read_eco_spef {file} {
-    global build corners unsplit
-    if {[llength $unsplit]} {
+    global build corners unsplit dropped_nets
+    if {[llength $unsplit] || [llength $dropped_nets]} {
         estimate_parasitics -placement
     }
     foreach timing_corner $corners {
@@ -73,11 +74,16 @@ if {[llength $unsplit]} {
 # ---------------------------------------------------------------------------
 
 # Targets as in the tree stage: the register leaves' common arrival, the
-# tile flops at their pin plus the tile's own tree at SS (its timing view),
-# and each SRAM its lead ahead of the registers. The common arrival is the
-# 90th percentile of the register leaves' mean arrivals at SS, so that a
-# few late leaves do not lift the whole tree.
-set tile_clock_insertion 176
+# tile flops at their pin plus the tile's own tree (its timing view), and
+# each SRAM its lead ahead of the registers. The common arrival is the
+# 90th percentile of the register leaves' mean arrivals, so that a few late
+# leaves do not lift the whole tree. Each leaf is read at both corners:
+# late at SS (arrival_max) and early at FF (arrival_min, the fastest of the
+# loaded corners). Balanced at SS alone, R07e's wire-heavy west region came
+# about 100 ps after the south at FF, its port registers up to 57.2 ps from
+# the mean (S11), and hold repair stopped on them.
+set tile_clock_insertion    176
+set tile_clock_insertion_ff 112
 set sram_leads {
     u_back.u_accum.*  200
     *                 50
@@ -91,11 +97,13 @@ foreach pin [all_registers -clock clk -clock_pins] {
         continue
     }
     set arrival [get_property $pin arrival_max_rise]
+    set early   [get_property $pin arrival_min_rise]
     set lead 0
     set kind register
     if {$master eq "gemm_tile"} {
         set kind tile
         set arrival [expr {$arrival + $tile_clock_insertion}]
+        set early   [expr {$early + $tile_clock_insertion_ff}]
     } elseif {[string match fake* $master]} {
         set kind sram
         foreach {pattern value} $sram_leads {
@@ -106,61 +114,214 @@ foreach pin [all_registers -clock clk -clock_pins] {
         }
     }
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-    dict lappend leaves [list $kind [sta::sta_to_db_inst [get_cells -of_objects $driver]] $lead] $arrival
+    dict lappend leaves [list $kind [sta::sta_to_db_inst [get_cells -of_objects $driver]] $lead] [list $arrival $early]
 }
 
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+proc percentile {values fraction} {
+    set values [lsort -real $values]
+    return [lindex $values [expr {int($fraction * ([llength $values] - 1))}]]
+}
 set registers {}
+set registers_ff {}
 set means [dict create]
 dict for {key arrivals} $leaves {
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    dict set means $key $mean
+    set late  [mean [lmap pair $arrivals {lindex $pair 0}]]
+    set early [mean [lmap pair $arrivals {lindex $pair 1}]]
+    dict set means $key [list $late $early]
     if {[lindex $key 0] eq "register"} {
-        lappend registers $mean
+        lappend registers $late
+        lappend registers_ff $early
     }
 }
-set registers [lsort -real $registers]
-set target [lindex $registers [expr {int(0.9 * ([llength $registers] - 1))}]]
+set target    [percentile $registers 0.9]
+set target_ff [percentile $registers_ff 0.9]
+set lead_scale [expr {$target_ff / $target}]
 
 foreach kind {register tile sram} {
     set values {}
-    dict for {key mean} $means {
+    set values_ff {}
+    dict for {key pair} $means {
         if {[lindex $key 0] eq $kind} {
-            lappend values $mean
+            lappend values [lindex $pair 0]
+            lappend values_ff [lindex $pair 1]
         }
     }
-    puts [format "eco leaves: %3d %-8s %.1f to %.1f ps" [llength $values] $kind \
-        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    puts [format "eco leaves: %3d %-8s %.1f to %.1f ps at SS, %.1f to %.1f ps at FF" [llength $values] $kind \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+        [tcl::mathfunc::min {*}$values_ff] [tcl::mathfunc::max {*}$values_ff]]
 }
-puts [format "eco target: %.1f ps" $target]
+puts [format "eco target: %.1f ps at SS, %.1f ps at FF" $target $target_ff]
 
 # ---------------------------------------------------------------------------
 # Trims
 # ---------------------------------------------------------------------------
 
 # Each early leaf gets a chain of buffers in front of its driver's clock
-# input, one for every 16.5 ps that it lies more than 8 ps ahead of its
-# target, the delay of one trim at SS on R04. The counts are taken from
-# the extracted arrivals before any change.
+# input. A trim takes 16.5 ps at SS (R04) and trim_delay_ff early at FF;
+# the count is the one that leaves the larger of the two corners' misses
+# smallest, and a leaf within 8 ps of its target at both gets none. A late
+# leaf instead loses trims that the tree stage put in front of its driver,
+# or in front of its clock gate when every leaf behind the gate is late,
+# by the same rule. On R07e the loader's entry registers, behind their gate
+# and five trims, were the latest leaves at both corners (37 ps over the
+# mean at SS, 61 ps at FF). The counts are taken from the extracted
+# arrivals before any change.
 set trim_master [$db findMaster BUFx4f_ASAP7_75t_L]
-set trim_delay 16.5
-set tolerance  8.0
+set trim_delay    16.5
+set trim_delay_ff 8.5
+set tolerance     8.0
 set trims 0
 set trimmed 0
 set pin_map [open $build/eco_pins.txt w]
 foreach net $unsplit {
     puts $pin_map "drop $net"
 }
-dict for {key mean} $means {
+
+# The trims that feed an instance's clock input one after the other, each
+# with no other load, nearest first
+proc clock_input {inst} {
+    return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+proc trim_chain {inst} {
+    set chain {}
+    set input [clock_input $inst]
+    while {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set net [$input getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(eco_)?clock_trim_} [[$driver getInst] getName]]} {
+            break
+        }
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] != 1 || [$net getBTermCount]} {
+            break
+        }
+        lappend chain [$driver getInst]
+        set input [[$driver getInst] findITerm A]
+    }
+    return $chain
+}
+
+# The clock gate above a leaf's driver, or nothing
+proc leaf_gate {inst} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+            return ""
+        }
+        set inst [[[$input getNet] getFirstOutput] getInst]
+    }
+    return ""
+}
+
+# Takes out the first count trims of a chain; their nets are dropped from
+# the extracted file and read at placement's estimate
+proc remove_trims {chain count} {
+    global dropped_nets
+    foreach trim [lrange $chain 0 [expr {$count - 1}]] {
+        set input [[$trim findITerm A] getNet]
+        set output [[$trim findITerm Y] getNet]
+        lappend dropped_nets [$input getName] [$output getName]
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $trim
+        odb::dbNet_destroy $output
+    }
+}
+
+# Trims to take off a late leaf: the count that leaves the larger of the
+# two corners' misses smallest, at most those available
+proc untrim_count {early early_ff available} {
+    global trim_delay trim_delay_ff
+    set count 0
+    set miss [expr {max(abs($early), abs($early_ff))}]
+    for {set n 1} {$n <= $available} {incr n} {
+        set trial [expr {max(abs($early + $n * $trim_delay), abs($early_ff + $n * $trim_delay_ff))}]
+        if {$trial < $miss} {
+            set miss $trial
+            set count $n
+        }
+    }
+    return $count
+}
+
+set removed 0
+set untrimmed 0
+dict for {key pair} $means {
     lassign $key kind inst lead
-    set early [expr {$target - $lead - $mean}]
-    if {$early <= $tolerance} {
+    lassign $pair mean mean_ff
+    set early    [expr {$target - $lead - $mean}]
+    set early_ff [expr {$target_ff - $lead * $lead_scale - $mean_ff}]
+    if {$early >= -$tolerance && $early_ff >= -$tolerance} {
         continue
     }
-    set count [expr {max(1, int(round($early / $trim_delay)))}]
+    set chain [trim_chain $inst]
+    set count [untrim_count $early $early_ff [llength $chain]]
+    if {$count > 0} {
+        remove_trims $chain $count
+        incr removed $count
+        incr untrimmed
+        dict set means $key [list [expr {$mean - $count * $trim_delay}] [expr {$mean_ff - $count * $trim_delay_ff}]]
+    }
+}
+set gate_late [dict create]
+dict for {key pair} $means {
+    lassign $key kind inst lead
+    lassign $pair mean mean_ff
+    set early    [expr {$target - $lead - $mean}]
+    set early_ff [expr {$target_ff - $lead * $lead_scale - $mean_ff}]
+    set gate [leaf_gate $inst]
+    if {$gate ne "" && $gate ne $inst} {
+        dict lappend gate_late $gate [expr {($early < -$tolerance || $early_ff < -$tolerance) ? [list $early $early_ff] : ""}]
+    }
+}
+dict for {gate lates} $gate_late {
+    if {"" in $lates} {
+        continue
+    }
+    set least [lindex [lsort -real -decreasing -index 0 $lates] 0]
+    set chain [trim_chain $gate]
+    set count [untrim_count [lindex $least 0] [lindex $least 1] [llength $chain]]
+    if {$count > 0} {
+        remove_trims $chain $count
+        incr removed $count
+        incr untrimmed
+    }
+}
+puts "eco: $removed trims taken off in front of $untrimmed late leaves and gates"
+
+dict for {key pair} $means {
+    lassign $key kind inst lead
+    lassign $pair mean mean_ff
+    set early    [expr {$target - $lead - $mean}]
+    set early_ff [expr {$target_ff - $lead * $lead_scale - $mean_ff}]
+    set count 0
+    set miss [expr {max(abs($early), abs($early_ff))}]
+    for {set n 1} {$n <= 16} {incr n} {
+        set trial [expr {max(abs($early - $n * $trim_delay), abs($early_ff - $n * $trim_delay_ff))}]
+        if {$trial < $miss} {
+            set miss $trial
+            set count $n
+        }
+    }
+    if {$count == 0 || ($early <= $tolerance && $early_ff <= $tolerance)} {
+        continue
+    }
     set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
     set input [$inst findITerm $pin]
     lassign [$inst getLocation] x y
-    puts $pin_map "[$inst getName] $pin eco_clock_trim_$trims A [$trim_master getName]"
+    if {[[$input getNet] getName] ni $dropped_nets} {
+        puts $pin_map "[$inst getName] $pin eco_clock_trim_$trims A [$trim_master getName]"
+    }
     for {set n 0} {$n < $count} {incr n} {
         set buffer [odb::dbInst_create $block $trim_master eco_clock_trim_$trims]
         set net [odb::dbNet_create $block eco_clock_trim_${trims}_net]
@@ -174,6 +335,9 @@ dict for {key mean} $means {
         incr trims
     }
     incr trimmed
+}
+foreach net [lsort -unique $dropped_nets] {
+    puts $pin_map "drop $net"
 }
 close $pin_map
 puts "eco: $trims trims on $trimmed leaves"
@@ -193,6 +357,13 @@ eco_report balanced
 # ---------------------------------------------------------------------------
 # Hold and setup repair
 # ---------------------------------------------------------------------------
+
+# Slew and capacitance first, on the extracted wires, with buffers. R07e's
+# ECO, which only sized, left the wire from the pass counter to the APB
+# read mux at 1.1 ns of slew and its setup at -251.2 ps at SS. The vector
+# bus's wires are dont_touch and stay as they are (see below).
+catch {repair_design}
+eco_report design
 
 # Setup is repaired by sizing alone, and hold after it, since sizing for
 # setup took 23 ps off hold on R04. Hold keeps 15 ps beyond sign-off's,
