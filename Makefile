@@ -155,7 +155,7 @@ $(eval $(call stage_rules,gemm_engine))
 # The engine's clock tree is a stage of its own, since its repairs run
 # in a fresh session on the saved tree.
 $(BUILD)/gemm_engine/cts_tree.inputs: $(BUILD)/gemm_engine/place.odb FORCE
-	@scripts/stamp.sh $@ $< $(call setup_files,gemm_engine) flow/engine_clock_tree.tcl
+	@scripts/stamp.sh $@ $< $(call setup_files,gemm_engine) flow/engine_clock_tree.tcl flow/clock_leaves.tcl
 
 $(BUILD)/gemm_engine/cts_tree.odb: $(BUILD)/gemm_engine/cts_tree.inputs
 	$(call run_openroad,gemm_engine,engine_clock_tree)
@@ -163,7 +163,7 @@ $(BUILD)/gemm_engine/cts_tree.odb: $(BUILD)/gemm_engine/cts_tree.inputs
 # The engine's ECO stage balances the clock leaves and repairs hold on the
 # routed wires, and the finish stage starts from its database.
 $(BUILD)/gemm_engine/eco.inputs: $(BUILD)/gemm_engine/route.odb FORCE
-	@scripts/stamp.sh $@ $< $(call setup_files,gemm_engine) flow/engine_eco.tcl flow/eco.tcl flow/spef_pins.py
+	@scripts/stamp.sh $@ $< $(call setup_files,gemm_engine) flow/engine_eco.tcl flow/eco.tcl flow/clock_leaves.tcl flow/spef_pins.py
 
 $(BUILD)/gemm_engine/eco.odb: $(BUILD)/gemm_engine/eco.inputs
 	$(call run_openroad,gemm_engine,engine_eco)

@@ -4,6 +4,7 @@
 
 set corners {SS FF}
 source flow/setup.tcl
+source flow/clock_leaves.tcl
 load_design place
 
 set db    [ord::get_db]
@@ -799,22 +800,6 @@ proc leaf_region {inst} {
         set inst [[[$input getNet] getFirstOutput] getInst]
     }
     return none
-}
-
-# The clock gate above a leaf's driver, or nothing
-proc leaf_gate {inst} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
-            return $inst
-        }
-        set input [$inst findITerm A]
-        if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
-            return ""
-        }
-        set inst [[[$input getNet] getFirstOutput] getInst]
-    }
-    return ""
 }
 
 # Delays each region's root, by a chain beside it, to the latest region's

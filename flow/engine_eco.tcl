@@ -12,6 +12,7 @@
 # not end in 45 minutes (E10), and routes the result again.
 
 source flow/eco.tcl
+source flow/clock_leaves.tcl
 eco_load route
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -202,21 +203,6 @@ proc trim_chain {inst} {
         set input [[$driver getInst] findITerm A]
     }
     return $chain
-}
-
-# The clock gate above a leaf's driver, or nothing
-proc leaf_gate {inst} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        if {[string match ICG* [[$inst getMaster] getName]]} {
-            return $inst
-        }
-        set input [$inst findITerm A]
-        if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
-            return ""
-        }
-        set inst [[[$input getNet] getFirstOutput] getInst]
-    }
-    return ""
 }
 
 # Takes out the first count trims of a chain; their nets are dropped from
