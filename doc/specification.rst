@@ -81,7 +81,9 @@ the clock tree and so spares them hold buffers. Where a chain passes between
 a ``pclk`` register and a ``clk`` register, a lockup latch (DLLx1), open
 while the launching clock is low, sits in front of the receiving flop, so
 that the step holds across the two trees' different insertion delays. The
-clock tree stage adds these latches.
+clock tree stage adds these latches. A synchronizer's first stage is
+followed in its chain by its own second stage, so that it feeds that flop
+alone whatever follows, a lockup latch included.
 
 3 Data flow and pipeline
 ========================
@@ -400,14 +402,17 @@ tiles too, and uses M8 and M9 only for power.
 7.1 Clock
 ---------
 
-The clock root is the ``clk`` pin at the south end of the spine. Three
-branches leave it: the register tree, the tile branch and the SRAM branch.
+The clock root is the ``clk`` pin at the south end of the spine, and one
+buffer beside the pin drives the rest of the tree, since the port's
+specified driver is a BUFx2. Three branches leave that buffer: the register
+tree, the tile branch and the SRAM branch.
 The register tree has one root buffer for each of the three regions that
 hold registers: the west column, the north band and the south band. A chain
 of buffers at most 60 um apart feeds each root from the clock pin, along
 the south band and up the west column, or up the spine to the north band,
-and the tree builder builds each region's tree within the region, so that
-no branch crosses the tiles. The roots of the earlier regions are delayed
+and the tree builder builds each region's tree within the region, with a
+buffer at least every 60 um of its branches, so that no branch crosses the
+tiles and no stage drives a long wire. The roots of the earlier regions are delayed
 to the latest region's mean arrival before the leaves are balanced.
 The tile branch runs up the spine to its midpoint and from there an equal
 length north and south to a hub in each band. Each hub feeds a buffer for
@@ -435,22 +440,24 @@ macro's clock pin accepts at most 227 ps of slew.
 
 The tree stage balances these leaves on the placement's estimate of the
 clock wires, and routing moves them apart again. An ECO stage on the routed
-database therefore reads the extracted wires, takes the 90th percentile of
-the register leaves' mean arrivals at SS as the target, and delays every
-leaf that lies more than 8 ps ahead of its target (the register target, the
-tile flops at their pin plus 176 ps, each SRAM its lead ahead) by buffers in
-front of its driver; the leaves behind one clock gate share the trims that
-all of them need, in front of the gate. The same stage then repairs setup by
-sizing and hold by delay buffers, and routes the design again. The tiles'
+database therefore reads the extracted wires at SS and at FF, takes the
+90th percentile of the register leaves' mean arrivals at each corner as its
+target there, and gives every leaf (a register leaf, the tile flops at
+their pin plus the tile's own insertion, each SRAM its lead ahead) the
+number of buffers in front of its driver that leaves the larger of its two
+corners' misses smallest. A late leaf loses trims that the tree stage put in
+front of its driver, or of its clock gate when every leaf behind the gate
+is late, by the same rule. The same stage then repairs slew with buffers,
+setup by sizing and hold by delay buffers, and routes the design again. The tiles'
 and SRAMs' clock pins hang straight from their branch buffers: the tree
 stage's leaf-slew splits leave them out, since a split buffer for a tile
 pin can only stand beside the tile.
 
-The balance is made at SS. A branch whose delay lies mostly in its wires
-speeds up less from SS to FF than a chain of buffers, so branches balanced
-at SS with trims can part at FF; on R07 the west region came about 100 ps
-after the south at FF. Short wires in every stage of the tree keep the
-branches alike at both corners.
+A branch whose delay lies mostly in its wires speeds up less from SS to FF
+than a chain of buffers, so branches balanced at SS with trims can part at
+FF; on R07 the west region came about 100 ps after the south at FF. Short
+wires in every stage of the tree, and a balance that reads both corners,
+keep the branches alike at both.
 
 7.2 Power
 ---------
