@@ -137,3 +137,153 @@ were. In X06 it found 15 slew violations and inserted 12 buffers.
 
 The ECO's detailed route is the last route of the database, and three
 passes left 1,401 violations on R07e. It now runs seven passes.
+
+6 Routing of C14d (R08)
+=======================
+
+The route stage on C14d (commit ea372b8's scripts, ten threads):
+
+================================== ===================== =====================
+Figure                             R07                   R08
+================================== ===================== =====================
+Global-route overflows             479                   135
+Detailed-route violations by pass  16,208, 2,608, 1,690  15,128, 2,245, 1,417
+Register arrivals at global route  635.7 ps mean, 609.4  577.8 ps mean, 552.9
+                                   to 695.3 ps           to 631.0 ps
+Setup WNS / TNS (placement RC)     -189.4 / -36,564 ps   -118.5 / -22,448 ps
+Hold WNS at FF (placement RC)      -77.7 ps              -68.6 ps
+Setup WNS / TNS, extracted         -160.9 / -44,940 ps   -169.9 / -53,152 ps
+Hold WNS / TNS, extracted          -58.0 / -20,852 ps    -63.4 / -5,968 ps
+================================== ===================== =====================
+
+Of the 135 overflows, 122 lay on the drops to three inner tiles
+(``u_tile_r1c3``, ``u_tile_r2c3``, ``u_tile_r1c0``), where the global router
+jogged sideways over a tile row that has no horizontal capacity. The
+scratch probe of section 3 on R08's extracted wires put the north band's
+registers at 616.2 ps, the west column's at 614.9 ps and the south band's
+at 553.8 ps at SS, and 418.9, 417.7 and 355.3 ps at FF: the regions moved
+apart on the routed wires, but alike at both corners, unlike R07e's west
+region. The loader's port registers lay up to 58.8 ps after the mean of the
+engine's registers at SS and 58.4 ps at FF.
+
+7 ECO on R08 (R08e)
+===================
+
+The ECO stage of commit ea372b8 on R08 (twelve threads), then the finish
+stage, the GDS and the picture:
+
+============================= ====================== ======================
+Step (ECO's own estimate)     R07e (ECO on R07)      R08e (ECO on R08)
+============================= ====================== ======================
+Register leaves, SS           588.5 to 707.8 ps      534.1 to 640.3 ps
+Register leaves, FF           -                      299.7 to 384.8 ps
+Tile flops, SS                -                      557.7 to 591.2 ps
+Target, SS / FF               691.8 ps / -           622.7 / 374.7 ps
+Trims taken off / added       - / 2,137              22 / 2,050 on 483
+Balanced setup / hold WNS     -135.2 / -40.2 ps      -123.0 / -54.3 ps
+Balanced hold TNS             -5,462 ps              -1,820 ps
+Slew repair                   -                      16 buffers on 19 nets
+Setup by sizing, WNS / TNS    -91.2 / -2,517 ps      -61.4 / -887 ps
+Hold repair (RSZ-0064)        24 buffers, -45.0 ps   32 buffers, -14.7 ps
+Global-route overflows        94                     78
+Detailed-route violations     16,733, 2,424, 1,401   16,229, 2,261, 1,546,
+                                                     68, 16, 16, 10
+============================= ====================== ======================
+
+The seven passes of the detailed route took 41 minutes; the four after the
+third took a few minutes in all and left 10 violations. The overflows again
+lay on the inner tiles' drops. The finish stage's report on the extracted
+wires:
+
+========================== ===================== =====================
+Figure (final report)      R07e                  R08e
+========================== ===================== =====================
+Setup WNS, SS / TT / FF    -251.2 / -120.7 /     -108.9 / +35.0 /
+                           -36.1 ps              +81.9 ps
+Setup TNS at SS            -33,975 ps            -10,238 ps
+Hold WNS, SS / TT / FF     -19.5 / -30.2 /       -47.0 / -31.1 /
+                           -57.0 ps              -53.5 ps
+Hold TNS at FF             -3,294 ps             -13,436 ps
+Clock pins, SS             464.3 to 708.8 ps     368.5 to 688.0 ps
+Clock slew, SS             92.4 ps               86.6 ps
+Rule markers               1,226                 262
+SLVT share, utilization    15.5%, 75.6%          16.0%, 75.5%
+========================== ===================== =====================
+
+The worst setup path at SS ends at the loader's ``ready`` (-108.9 ps), then
+the accumulators' sums (-91.0 ps) and the pass counter's top bits
+(-88.0 ps); the R07e path through the APB read mux is gone. Hold at FF
+misses on the loader's entry registers fed from the ``wl_tdata`` ports
+(-53.5 ps), as on R07e: the ECO balanced the leaves on R08's extracted
+wires to -14.7 ps, and then routed every net again from the start, so the
+clock wires that it had balanced were laid anew.
+
+8 Sign-off and own checks on R08e (S12, K08, A02, F08, F09)
+============================================================
+
+The full sign-off run S12 (``signoff run signoff/gemm_engine.toml -j 10
+--record``, signoff 1.6d, commit ea372b8's database copied into
+``build/gemm_engine``):
+
+* pass: lock, size, placement, structure (seven lockup latches listed),
+  design, coverage, bench, grid, equiv, rtl, corners, gatesim, macros,
+  power, ir (1.32% on VDD, 1.23% on VSS), constrained, sdc, levels, goals,
+  mutants (two survivors noted: an inverted
+  clock at one tile's conveyor clock gate, and the conveyor's ``valid_a``
+  stuck at 1 in one tile);
+* crossings and exceptions: every item of the checks passes, and each
+  fails only because its pending row has nothing left under it; both rows
+  are removed;
+* routing: 14 rule markers, 13 M8 spacing and one M8 short, all between the
+  supply straps and the drops to the inner tiles ``u_tile_r1c0`` and
+  ``u_tile_r1c1``, and 25 nets with wires on M8 in the loader's corner
+  (973 markers on R07e);
+* lvs: one short, VSS to ``u_tile_r1c0_clock_drop_net`` on M8 (37 on
+  R07e);
+* slack: setup -108.7 ps at SS (``act_final`` to the loader's ``ready``, 347
+  endpoints); hold -53.8 ps at FF on the loader's entries from the
+  ``wl_tdata`` ports (737 endpoints), -47.0 ps at SS on an accumulator
+  SRAM's read data (102 endpoints), -30.1 ps at TT; shift no worse than
+  functional;
+* clocks: port registers up to 58.8 ps from the mean at SS (the feeder's
+  ``act_stage1[111]``, early), 45.5 ps at TT and 53.6 ps at FF (the
+  loader's ``entry1[118]``, late), against 41.7 ps;
+* electrical: 481 pins over the slew limit at SS, the vector bus's second
+  stage at up to 1.46 ns;
+* parasitics: the 5,572 abutted tile-pin nets (the ``tool:`` row);
+* drc: in the 234 of the die's 1,170 windows that the deck ran, 2
+  violations of one rule beyond a stock block's, M8.L.1 (minimum M8
+  feature length) at the drop to ``u_tile_r1c0`` (1,498 of 19 rules on
+  R04e, S07);
+* levels and goals pass; frozen, antenna, rebuilt, faults and record do not
+  apply (the run wrote 17 figures to ``runs/signoff.csv``).
+
+The run ended in SIGNOFF FAIL with 20 checks passed, after 49 minutes.
+
+Own checks on R08e: the scan shift simulation passes all 16 chains with
+seven lockup latches (K08); every one of the 5,572 unwired nets joins
+abutted tile pins (A02). The clock part of the flat timing (F08) fails: the
+engine's insertion reaches 736.5 ps at SS and its skew 163.1 ps at SS and
+105.2 ps at TT, at one accumulator leaf, ``g_acc[10].sum[19]``, whose
+branch got six ECO trims in front of its leaf buffer; legalized apart, their
+wires took 30 to 35 ps each against the 16.5 ps that the ECO counts. At FF
+insertion (474.7 ps) and skew (94.1 ps) pass. The timing part (F09) fails:
+the tile views lie up to 133.2 ps from flat timing in setup at SS (112.8 ps
+at TT, 87.5 ps at FF) and 80.8 ps in hold, worst at
+``u_tile_r0c3/wt_data_in[114]``, and flat timing finds the tile-to-tile
+paths 29.6 ps short of setup at SS where the views give +15.1 ps.
+
+9 Open after R08e
+=================
+
+* The ECO routes every net again after balancing, so the clock wires it
+  balanced are laid anew: its own estimate ended at hold -14.7 ps, and the
+  finished database at -53.8 ps at FF on the same loader paths. Its trims
+  are counted at 16.5 ps, and legalized apart they can take twice that.
+  Keeping the balanced clock wires, and a second balance round after
+  legalization, are the next steps.
+* The inner tiles' drops leave the global router a jog over a tile row
+  with no horizontal capacity, which ends in the M8 markers and the short.
+* The vector bus needs a floorplan answer (section 6 of
+  ``runs/engine-regions.rst``).
+* The tile views disagree with flat timing by up to 133.2 ps.

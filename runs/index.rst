@@ -53,6 +53,13 @@ C12    gemm_engine clock tree   -86.2     -14,326      5.1      ..       ..     
 C13    gemm_engine clock tree   -86.4     -14,328      5.1      ..       ..     C12 with scan heads
 R07    gemm_engine routing      -189.4    -36,564      -77.7    479      1,690  three passes, placement RC
 R07e   gemm_engine final        -251.2    -33,975      -57.0    94       1,401  ECO on R07, extracted, 75.6%
+E13a   gemm_engine placement    -291.2    -3,408.9     8.3      ..       ..     pass counter to the placer
+E13    gemm_engine placement    -9.5      -26.8        9.2      ..       ..     synchronizer links
+C14    gemm_engine clock tree   -79.6     -14,094      -0.3     ..       ..     E13, committed tree
+C14b   gemm_engine clock tree   -80.4     -10,884      1.6      ..       ..     E13, branches buffered
+C14d   gemm_engine clock tree   -68.6     -3,552       8.3      ..       ..     C14b with root buffer
+R08    gemm_engine routing      -118.5    -22,448      -68.6    135      1,417  three passes, placement RC
+R08e   gemm_engine final        -108.9    -10,238      -53.5    78       10     ECO on R08, extracted, 75.5%
 ====== =========== ============ ========= ============ ======== ======== ====== =================
 
 Function runs are listed in the following table.
@@ -153,4 +160,18 @@ X04    gemm_engine  ECO on R07 with two repeaters on each vector bus     engine-
                     wire: 16,988 global-route overflows in the spine,
                     90,145 violations after the first detailed pass,
                     stopped
+X05    gemm_engine  exceptions alone on R07e with the shift SDC's false  engine-root.rst
+                    path written -to the 18 crossing D pins: passes
+X06    gemm_engine  two-corner ECO on a copy of R07, to its repairs:     engine-root.rst
+                    setup -67.2 ps, hold -31.1 ps, stopped before route
+S12    gemm_engine  full sign-off on R08e with --record: 20 pass;        engine-root.rst
+                    routing (14 markers), drc (2 of one rule), lvs (1
+                    short), slack, clocks, electrical, parasitics open;
+                    crossings and exceptions fail on stale pending rows
+K08    scan_shift   engine R08e with seven lockups: 16 chains pass       engine-root.rst
+A02    abutted_nets engine R08e: 5,572 unwired nets, all abutted pairs     engine-root.rst
+F08    flat_timing  clock part on R08e: insertion 736.5 ps and skew      engine-root.rst
+                    163.1 ps at SS, skew 105.2 ps at TT, fails
+F09    flat_timing  timing part on R08e: views up to 133.2 ps from flat  engine-root.rst
+                    at SS, 112.8 ps at TT, 87.5 ps at FF, fails
 ====== ============ ==================================================== ===========================
