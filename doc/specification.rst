@@ -447,7 +447,8 @@ their pin plus the tile's own insertion, each SRAM its lead ahead) the
 number of buffers in front of its driver that leaves the larger of its two
 corners' misses smallest. A late leaf loses trims that the tree stage put in
 front of its driver, or of its clock gate when every leaf behind the gate
-is late, by the same rule. The same stage then repairs slew with buffers,
+is late, by the same rule. Once its trims are legalized, a leaf that they
+made late loses some of them again. The same stage then repairs slew with buffers,
 setup by sizing and hold by delay buffers, and routes the design again. The tiles'
 and SRAMs' clock pins hang straight from their branch buffers: the tree
 stage's leaf-slew splits leave them out, since a split buffer for a tile

@@ -39,7 +39,30 @@ proc eco_load {stage} {
     foreach inst [[ord::get_db_block] getInsts] {
         dict set masters_before [$inst getName] [[$inst getMaster] getName]
     }
+}
 
+# New and resized cells are legalized with every other cell locked
+proc eco_legalize {} {
+    global masters_before
+    set block [ord::get_db_block]
+    set changed 0
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        } else {
+            incr changed
+        }
+    }
+    puts "eco: $changed new or resized cells"
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
 }
 
 proc eco_report {label} {
@@ -65,26 +88,12 @@ proc eco_report {label} {
 proc eco_route {stage} {
     global masters_before build top_routing_layer
     set block [ord::get_db_block]
-    set changed {}
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
-        } else {
-            lappend changed $inst
-        }
-    }
-    puts "eco: [llength $changed] new or resized cells"
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
+    eco_legalize
     check_placement -verbose
 
+    # Every wire is laid anew. Keeping the 2,410 clock nets whose pins were
+    # unchanged (X07 on R08) left the first detailed pass with 116,747
+    # violations, and the router stopped with DRT-0206 on a kept net.
     foreach net [$block getNets] {
         set wire [$net getWire]
         if {![$net isSpecial] && $wire ne "NULL"} {

@@ -90,32 +90,44 @@ set sram_leads {
     *                 50
 }
 
-set leaves [dict create]
-foreach pin [all_registers -clock clk -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    set master [get_property $cell ref_name]
-    if {[string match ICG* $master]} {
-        continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    set early   [get_property $pin arrival_min_rise]
-    set lead 0
-    set kind register
-    if {$master eq "gemm_tile"} {
-        set kind tile
-        set arrival [expr {$arrival + $tile_clock_insertion}]
-        set early   [expr {$early + $tile_clock_insertion_ff}]
-    } elseif {[string match fake* $master]} {
-        set kind sram
-        foreach {pattern value} $sram_leads {
-            if {[string match $pattern [get_full_name $cell]]} {
-                set lead $value
-                break
+# Mean arrival of each leaf at SS (latest) and FF (earliest), keyed by its
+# kind, driver and lead
+proc leaf_means {} {
+    global tile_clock_insertion tile_clock_insertion_ff sram_leads
+    set leaves [dict create]
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {[string match ICG* $master]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        set early   [get_property $pin arrival_min_rise]
+        set lead 0
+        set kind register
+        if {$master eq "gemm_tile"} {
+            set kind tile
+            set arrival [expr {$arrival + $tile_clock_insertion}]
+            set early   [expr {$early + $tile_clock_insertion_ff}]
+        } elseif {[string match fake* $master]} {
+            set kind sram
+            foreach {pattern value} $sram_leads {
+                if {[string match $pattern [get_full_name $cell]]} {
+                    set lead $value
+                    break
+                }
             }
         }
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        dict lappend leaves [list $kind [sta::sta_to_db_inst [get_cells -of_objects $driver]] $lead] [list $arrival $early]
     }
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-    dict lappend leaves [list $kind [sta::sta_to_db_inst [get_cells -of_objects $driver]] $lead] [list $arrival $early]
+    set means [dict create]
+    dict for {key arrivals} $leaves {
+        set late  [mean [lmap pair $arrivals {lindex $pair 0}]]
+        set early [mean [lmap pair $arrivals {lindex $pair 1}]]
+        dict set means $key [list $late $early]
+    }
+    return $means
 }
 
 proc mean {values} {
@@ -125,21 +137,24 @@ proc percentile {values fraction} {
     set values [lsort -real $values]
     return [lindex $values [expr {int($fraction * ([llength $values] - 1))}]]
 }
+set means [leaf_means]
 set registers {}
 set registers_ff {}
-set means [dict create]
-dict for {key arrivals} $leaves {
-    set late  [mean [lmap pair $arrivals {lindex $pair 0}]]
-    set early [mean [lmap pair $arrivals {lindex $pair 1}]]
-    dict set means $key [list $late $early]
+dict for {key pair} $means {
     if {[lindex $key 0] eq "register"} {
-        lappend registers $late
-        lappend registers_ff $early
+        lappend registers [lindex $pair 0]
+        lappend registers_ff [lindex $pair 1]
     }
 }
 set target    [percentile $registers 0.9]
 set target_ff [percentile $registers_ff 0.9]
 set lead_scale [expr {$target_ff / $target}]
+
+# How far a leaf lies ahead of its target at SS and at FF
+proc misses {lead mean mean_ff} {
+    global target target_ff lead_scale
+    return [list [expr {$target - $lead - $mean}] [expr {$target_ff - $lead * $lead_scale - $mean_ff}]]
+}
 
 foreach kind {register tile sram} {
     set values {}
@@ -240,31 +255,50 @@ proc untrim_count {early early_ff available} {
     return $count
 }
 
-set removed 0
-set untrimmed 0
-dict for {key pair} $means {
-    lassign $key kind inst lead
-    lassign $pair mean mean_ff
-    set early    [expr {$target - $lead - $mean}]
-    set early_ff [expr {$target_ff - $lead * $lead_scale - $mean_ff}]
-    if {$early >= -$tolerance && $early_ff >= -$tolerance} {
-        continue
+# Takes trims off every late leaf by the rule above: any trims in front of
+# its driver, or with eco_only those that this stage added, all but the
+# farthest
+proc untrim_late {eco_only} {
+    global means tolerance trim_delay trim_delay_ff
+    set removed 0
+    set untrimmed 0
+    dict for {key pair} $means {
+        lassign $key kind inst lead
+        lassign $pair mean mean_ff
+        lassign [misses $lead $mean $mean_ff] early early_ff
+        if {$early >= -$tolerance && $early_ff >= -$tolerance} {
+            continue
+        }
+        set chain [trim_chain $inst]
+        set available [llength $chain]
+        if {$eco_only} {
+            set ours {}
+            foreach trim $chain {
+                if {![string match eco_clock_trim_* [$trim getName]]} {
+                    break
+                }
+                lappend ours $trim
+            }
+            set chain $ours
+            set available [expr {max(0, [llength $chain] - 1)}]
+        }
+        set count [untrim_count $early $early_ff $available]
+        if {$count > 0} {
+            remove_trims $chain $count
+            incr removed $count
+            incr untrimmed
+            dict set means $key [list [expr {$mean - $count * $trim_delay}] [expr {$mean_ff - $count * $trim_delay_ff}]]
+        }
     }
-    set chain [trim_chain $inst]
-    set count [untrim_count $early $early_ff [llength $chain]]
-    if {$count > 0} {
-        remove_trims $chain $count
-        incr removed $count
-        incr untrimmed
-        dict set means $key [list [expr {$mean - $count * $trim_delay}] [expr {$mean_ff - $count * $trim_delay_ff}]]
-    }
+    return [list $removed $untrimmed]
 }
+
+lassign [untrim_late 0] removed untrimmed
 set gate_late [dict create]
 dict for {key pair} $means {
     lassign $key kind inst lead
     lassign $pair mean mean_ff
-    set early    [expr {$target - $lead - $mean}]
-    set early_ff [expr {$target_ff - $lead * $lead_scale - $mean_ff}]
+    lassign [misses $lead $mean $mean_ff] early early_ff
     set gate [leaf_gate $inst]
     if {$gate ne "" && $gate ne $inst} {
         dict lappend gate_late $gate [expr {($early < -$tolerance || $early_ff < -$tolerance) ? [list $early $early_ff] : ""}]
@@ -288,8 +322,7 @@ puts "eco: $removed trims taken off in front of $untrimmed late leaves and gates
 dict for {key pair} $means {
     lassign $key kind inst lead
     lassign $pair mean mean_ff
-    set early    [expr {$target - $lead - $mean}]
-    set early_ff [expr {$target_ff - $lead * $lead_scale - $mean_ff}]
+    lassign [misses $lead $mean $mean_ff] early early_ff
     set count 0
     set miss [expr {max(abs($early), abs($early_ff))}]
     for {set n 1} {$n <= 16} {incr n} {
@@ -339,6 +372,32 @@ puts "eco: $trims trims on $trimmed leaves"
 exec python3 flow/spef_pins.py $build/route_eco.spef $build/eco_pins.txt $build/eco_trimmed.spef
 read_eco_spef $build/eco_trimmed.spef
 eco_report balanced
+
+# ---------------------------------------------------------------------------
+# Second round on the legalized trims
+# ---------------------------------------------------------------------------
+
+# A trim stands where the legalizer finds room. On R08e six trims in front
+# of one accumulator leaf, legalized apart, took 30 to 35 ps each at SS
+# where 16.5 ps was counted, so that leaf came 736.5 ps from the pin and
+# set the engine's skew (F08). The trims are therefore legalized here and
+# their wires estimated, and a leaf that came out late loses trims that
+# this stage added in front of it, by the same rule, all but the farthest,
+# which holds the renamed pin of the extracted file.
+proc read_estimated {file} {
+    global corners
+    estimate_parasitics -placement
+    foreach timing_corner $corners {
+        read_spef -corner $timing_corner $file
+    }
+}
+eco_legalize
+read_estimated $build/eco_trimmed.spef
+set means [leaf_means]
+lassign [untrim_late 1] removed untrimmed
+puts "eco: second round, $removed trims taken off in front of $untrimmed late leaves"
+read_estimated $build/eco_trimmed.spef
+eco_report legalized
 
 # ---------------------------------------------------------------------------
 # Hold and setup repair

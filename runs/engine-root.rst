@@ -273,8 +273,25 @@ at TT, 87.5 ps at FF) and 80.8 ps in hold, worst at
 ``u_tile_r0c3/wt_data_in[114]``, and flat timing finds the tile-to-tile
 paths 29.6 ps short of setup at SS where the views give +15.1 ps.
 
-9 Open after R08e
-=================
+9 Second balance round and kept clock wires (X07)
+=================================================
+
+X07 ran the ECO on a copy of R08 (eleven threads) with two changes. After
+the first balance, the trims are legalized with every other cell locked,
+their wires estimated, and a leaf that came out late loses trims that the
+ECO added in front of it, all but the farthest: 64 trims came off in front
+of 64 leaves, and the estimate moved little (setup -123.0 ps, hold
+-54.3 ps, hold TNS -1,921 ps against -1,820 ps). The repairs ended as in
+R08e (setup -61.4 ps, hold -14.7 ps after 35 buffers). The route then kept
+the wires of the 2,410 clock nets whose pins had not changed. Its global
+route left 20 overflows against 78, but the first detailed pass left
+116,747 violations against 16,229, and the router stopped with DRT-0206
+(a connectivity error) on a kept tree-stage trim's net,
+``clock_trim_1708_net``. X07 left no database. The committed ECO keeps the
+second round, which X07 ran only to its repairs, and lays every wire anew.
+
+10 Open after R08e
+==================
 
 * The ECO routes every net again after balancing, so the clock wires it
   balanced are laid anew: its own estimate ended at hold -14.7 ps, and the

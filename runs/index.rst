@@ -174,4 +174,7 @@ F08    flat_timing  clock part on R08e: insertion 736.5 ps and skew      engine-
                     163.1 ps at SS, skew 105.2 ps at TT, fails
 F09    flat_timing  timing part on R08e: views up to 133.2 ps from flat  engine-root.rst
                     at SS, 112.8 ps at TT, 87.5 ps at FF, fails
+X07    gemm_engine  ECO on a copy of R08 with a second balance round     engine-root.rst
+                    and the clock wires kept: 116,747 violations after
+                    the first detailed pass, DRT-0206, no database
 ====== ============ ==================================================== ===========================

@@ -25,7 +25,9 @@ followed in its chain by its second stage. The ECO stage after routing
 balances the clock leaves on the extracted wires at SS and FF at once,
 adding trims to early leaves and taking the tree stage's trims off late
 ones, repairs slew, setup by sizing and hold by delay buffers, and routes
-the design again with seven detailed passes. The latest layout, R08e, was
+the design again with seven detailed passes; since R08e it also legalizes
+its trims and takes off those that came out too slow (run X07 to its
+repairs only). The latest layout, R08e, was
 built by the committed scripts of commit ea372b8 from the E13 placement
 (`runs/engine-root.rst`): at SS it reads setup -108.7 ps and hold -47.0 ps,
 at FF setup +81.9 ps and hold -53.8 ps, against R07e's -251.2 ps and
