@@ -56,10 +56,10 @@ gemm_engine_CTS    := engine_cts
 gemm_engine_CTS_INPUTS := $(BUILD)/gemm_engine/cts_tree.odb
 gemm_tile_ROUTE    := route
 gemm_engine_ROUTE  := engine_route
-gemm_engine_ROUTE_SOURCED := flow/route.tcl
+gemm_engine_ROUTE_SOURCED := flow/route.tcl flow/clock_leaves.tcl
 gemm_tile_FINISH_FROM   := route
 gemm_tile_FINISH        := finish
-gemm_engine_FINISH_FROM := eco
+gemm_engine_FINISH_FROM := close
 gemm_engine_FINISH      := engine_finish
 gemm_engine_FINISH_SOURCED := flow/finish.tcl
 
@@ -161,12 +161,20 @@ $(BUILD)/gemm_engine/cts_tree.odb: $(BUILD)/gemm_engine/cts_tree.inputs
 	$(call run_openroad,gemm_engine,engine_clock_tree)
 
 # The engine's ECO stage balances the clock leaves and repairs hold on the
-# routed wires, and the finish stage starts from its database.
+# routed wires.
 $(BUILD)/gemm_engine/eco.inputs: $(BUILD)/gemm_engine/route.odb FORCE
 	@scripts/stamp.sh $@ $< $(call setup_files,gemm_engine) flow/engine_eco.tcl flow/eco.tcl flow/clock_leaves.tcl flow/spef_pins.py
 
 $(BUILD)/gemm_engine/eco.odb: $(BUILD)/gemm_engine/eco.inputs
 	$(call run_openroad,gemm_engine,engine_eco)
+
+# The closing ECO repairs on the ECO's extracted wires and routes the
+# engine again; the finish stage starts from its database.
+$(BUILD)/gemm_engine/close.inputs: $(BUILD)/gemm_engine/eco.odb FORCE
+	@scripts/stamp.sh $@ $< $(call setup_files,gemm_engine) flow/engine_close.tcl flow/eco.tcl flow/clock_leaves.tcl flow/spef_pins.py
+
+$(BUILD)/gemm_engine/close.odb: $(BUILD)/gemm_engine/close.inputs
+	$(call run_openroad,gemm_engine,engine_close)
 
 # ---------------------------------------------------------------------------
 # Stage targets
@@ -175,7 +183,7 @@ $(BUILD)/gemm_engine/eco.odb: $(BUILD)/gemm_engine/eco.inputs
 .PHONY: tile-synth tile-floorplan tile-pdn tile-global_place tile-place tile-views
 .PHONY: tile-cts tile-route tile-final tile-gds views
 .PHONY: engine-synth engine-floorplan engine-pdn engine-global_place engine-place
-.PHONY: engine-cts engine-route engine-eco engine-final engine-gds
+.PHONY: engine-cts engine-route engine-eco engine-close engine-final engine-gds
 
 tile-synth:          $(BUILD)/gemm_tile/synth.v
 tile-floorplan:      $(BUILD)/gemm_tile/floorplan.odb
@@ -197,6 +205,7 @@ engine-place:        $(BUILD)/gemm_engine/place.odb $(BUILD)/gemm_engine/place.p
 engine-cts:          $(BUILD)/gemm_engine/cts.odb
 engine-route:        $(BUILD)/gemm_engine/route.odb
 engine-eco:          $(BUILD)/gemm_engine/eco.odb
+engine-close:        $(BUILD)/gemm_engine/close.odb
 engine-final:        $(BUILD)/gemm_engine/final.odb $(BUILD)/gemm_engine/final.png
 engine-gds:          $(BUILD)/gemm_engine/final.gds
 

@@ -421,6 +421,9 @@ The engine reaches each tile's clock bar by an M7 drop from the nearer band,
 so tile rows 0 and 1 are fed from the north and rows 2 and 3 from the south.
 The drop buffers are placed by script with matched lengths: those for the
 rows beside the bands sit one tile height along the band from the bar.
+Each drop is routed along its band on M6 and straight down M7 to the bar,
+by guides that the flow writes for it after the global route, since no
+horizontal layer is free over a tile.
 
 The tile's internal insertion is planned at 250 ps at SS and the engine's tree
 to the tile clock pins at 300 ps. The tile flops thus sit about 550 ps from
@@ -449,7 +452,12 @@ corners' misses smallest. A late leaf loses trims that the tree stage put in
 front of its driver, or of its clock gate when every leaf behind the gate
 is late, by the same rule. Once its trims are legalized, a leaf that they
 made late loses some of them again. The same stage then repairs slew with buffers,
-setup by sizing and hold by delay buffers, and routes the design again. The tiles'
+setup by sizing and hold by delay buffers, and routes the design again.
+A closing stage then reads those new wires extracted. It moves each clock
+leaf of the registers on port paths that lies more than 25 ps from their
+mean at SS or FF by one buffer stage at a time, gives a BUFx16f to leaf
+buffers whose registers see more than 65 ps of clock slew at SS, repairs
+hold and setup once more, and routes the design again. The tiles'
 and SRAMs' clock pins hang straight from their branch buffers: the tree
 stage's leaf-slew splits leave them out, since a split buffer for a tile
 pin can only stand beside the tile.

@@ -110,11 +110,19 @@ proc eco_route {stage} {
     global_route -allow_congestion -congestion_iterations 20 \
         -congestion_report_file $build/${stage}_congestion.rpt
 
+    # Tile drops along the band and down M7 to the clock bar
+    straight_drop_guides
+
     # This is the last route of the database. Three passes left 1,401
     # violations on R07e, 973 rule markers and 37 shorts at sign-off (S11),
-    # so the router runs four more passes here.
+    # so the router runs four more passes here. M8 carries the supply alone.
+    # The detailed router takes its layers from its own options, and on R08e
+    # it laid 25 nets' jogs on M8 in the loader's corner, where their guides
+    # were on M6 (S12).
     set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
     detailed_route \
+        -bottom_routing_layer M2 \
+        -top_routing_layer $top_routing_layer \
         -output_drc $build/${stage}_drc.rpt \
         -drc_report_iter_step 10 \
         -droute_end_iter 6 \

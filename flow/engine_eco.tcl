@@ -196,49 +196,6 @@ foreach net $unsplit {
     puts $pin_map "drop $net"
 }
 
-# The trims that feed an instance's clock input one after the other, each
-# with no other load, nearest first
-proc clock_input {inst} {
-    return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
-}
-proc trim_chain {inst} {
-    set chain {}
-    set input [clock_input $inst]
-    while {$input ne "NULL" && [$input getNet] ne "NULL"} {
-        set net [$input getNet]
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![regexp {^(eco_)?clock_trim_} [[$driver getInst] getName]]} {
-            break
-        }
-        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-        if {[llength $loads] != 1 || [$net getBTermCount]} {
-            break
-        }
-        lappend chain [$driver getInst]
-        set input [[$driver getInst] findITerm A]
-    }
-    return $chain
-}
-
-# Takes out the first count trims of a chain; their nets are dropped from
-# the extracted file and read at placement's estimate
-proc remove_trims {chain count} {
-    global dropped_nets
-    foreach trim [lrange $chain 0 [expr {$count - 1}]] {
-        set input [[$trim findITerm A] getNet]
-        set output [[$trim findITerm Y] getNet]
-        lappend dropped_nets [$input getName] [$output getName]
-        foreach iterm [$output getITerms] {
-            if {[$iterm isInputSignal]} {
-                $iterm disconnect
-                $iterm connect $input
-            }
-        }
-        odb::dbInst_destroy $trim
-        odb::dbNet_destroy $output
-    }
-}
-
 # Trims to take off a late leaf: the count that leaves the larger of the
 # two corners' misses smallest, at most those available
 proc untrim_count {early early_ff available} {

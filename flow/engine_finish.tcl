@@ -3,15 +3,77 @@
 # ---------------------------------------------------------------------------
 
 # The finish stage of flow/finish.tcl, which loads the routed database,
-# here loads the ECO stage's database instead.
+# here loads the closing ECO's database instead.
 rename source source_file
 proc source {file} {
     uplevel 1 [list source_file $file]
     if {$file eq "flow/setup.tcl"} {
         rename load_design load_design_stage
         proc load_design {stage} {
-            load_design_stage [expr {$stage eq "route" ? "eco" : $stage}]
+            load_design_stage [expr {$stage eq "route" ? "close" : $stage}]
         }
     }
 }
+
+# Abutted tile pins touch, so the 5,572 nets between them had no wire, and
+# extraction gave them no parasitics: sign-off's parasitics check counted
+# them as unrouted (S12). Each such net gets one straight segment on its
+# pins' layer from the centre of one pin to the centre of the other, which
+# lies inside the two pin shapes (an M4 pin is 0.240 um by 0.024 um, as
+# wide as the wire, and an M5 pin the same upright), so that the layout's
+# shapes stay as they were and extraction reads the join. Run before the
+# database is written.
+proc wire_abutted_pins {} {
+    set block [ord::get_db_block]
+    set wired 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+            continue
+        }
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 2 || [llength [$net getBTerms]]} {
+            continue
+        }
+        set pins {}
+        foreach iterm $iterms {
+            set mpins [[$iterm getMTerm] getMPins]
+            set boxes [[lindex $mpins 0] getGeometry]
+            if {![[[$iterm getInst] getMaster] isBlock] || [llength $mpins] != 1 || [llength $boxes] != 1} {
+                break
+            }
+            set box [$iterm getBBox]
+            lappend pins [list [[lindex $boxes 0] getTechLayer] $box]
+        }
+        if {[llength $pins] != 2} {
+            continue
+        }
+        lassign $pins first second
+        lassign $first layer a
+        lassign $second other b
+        set touching [expr {[$a xMin] <= [$b xMax] && [$b xMin] <= [$a xMax] &&
+                            [$a yMin] <= [$b yMax] && [$b yMin] <= [$a yMax]}]
+        if {!$touching || $layer ne $other} {
+            continue
+        }
+        set encoder [odb::dbWireEncoder]
+        $encoder begin [odb::dbWire_create $net]
+        $encoder newPath $layer ROUTED
+        $encoder addPoint [expr {([$a xMin] + [$a xMax]) / 2}] [expr {([$a yMin] + [$a yMax]) / 2}]
+        $encoder addITerm [lindex $iterms 0]
+        $encoder addPoint [expr {([$b xMin] + [$b xMax]) / 2}] [expr {([$b yMin] + [$b yMax]) / 2}]
+        $encoder addITerm [lindex $iterms 1]
+        $encoder end
+        incr wired
+    }
+    puts "abutted tile pins wired: $wired"
+}
+
+rename write_db write_db_file
+proc write_db {file} {
+    if {[file tail $file] eq "final.odb"} {
+        wire_abutted_pins
+    }
+    write_db_file $file
+}
+
 source_file flow/finish.tcl

@@ -47,13 +47,16 @@ proc global_route {args} {
 # Most of the 40,161 violations that three passes left on E08 lay in the
 # weight loader's corner, which the floorplan has since widened. The pass
 # count is still bounded, so that the stage ends within a working session,
-# and the database before the detailed route is kept for a later one.
+# and the database before the detailed route is kept for a later one. The
+# tile drops get guides of their own first (flow/clock_leaves.tcl).
+source flow/clock_leaves.tcl
 rename detailed_route detailed_route_all
 proc detailed_route {args} {
     global top_routing_layer build
+    straight_drop_guides
     write_db $build/route_global.odb
     set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-    detailed_route_all -droute_end_iter 2 {*}$args
+    detailed_route_all -droute_end_iter 2 -bottom_routing_layer M2 -top_routing_layer $top_routing_layer {*}$args
 }
 
 # The global router's data is gone after the detailed route on the engine

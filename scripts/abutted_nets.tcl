@@ -1,9 +1,10 @@
 # ---------------------------------------------------------------------------
-# abutted_nets.tcl : every unwired signal net joins abutted tile pins
+# abutted_nets.tcl : every signal net wired, abutted pins too
 # ---------------------------------------------------------------------------
 
-# Nets between abutted tiles have no wire, so extraction gives them no
-# parasitics. Every other signal net with two or more pins must be wired.
+# Every signal net with two or more pins must have a wire. The finish stage
+# gives each net between abutted tile pins a segment inside the two pins,
+# so that extraction reads the join, and those nets are counted as well.
 set build $::env(BUILD_DIR)
 read_db $build/final.odb
 if {[info exists ::env(CHECK_CASE)]} {
@@ -11,42 +12,39 @@ if {[info exists ::env(CHECK_CASE)]} {
 }
 set block [ord::get_db_block]
 
-set unwired 0
+set unwired {}
 set abutted 0
-set others {}
 foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+    if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
     set iterms [$net getITerms]
     if {[llength $iterms] + [llength [$net getBTerms]] < 2} {
         continue
     }
-    incr unwired
+    if {[$net getWire] eq "NULL"} {
+        lappend unwired [$net getName]
+        continue
+    }
 
     # Two tile pins whose shapes touch
-    set touching 0
     if {[llength $iterms] == 2 && [llength [$net getBTerms]] == 0} {
         lassign $iterms first second
         if {[[[$first getInst] getMaster] isBlock] && [[[$second getInst] getMaster] isBlock]} {
             set a [$first getBBox]
             set b [$second getBBox]
-            set touching [expr {[$a xMin] <= [$b xMax] && [$b xMin] <= [$a xMax] &&
-                                [$a yMin] <= [$b yMax] && [$b yMin] <= [$a yMax]}]
+            if {[$a xMin] <= [$b xMax] && [$b xMin] <= [$a xMax] && [$a yMin] <= [$b yMax] && [$b yMin] <= [$a yMax]} {
+                incr abutted
+            }
         }
-    }
-    if {$touching} {
-        incr abutted
-    } else {
-        lappend others [$net getName]
     }
 }
 
-puts [format "unwired signal nets %d, abutted tile pin pairs %d, others %d" $unwired $abutted [llength $others]]
-foreach name [lrange $others 0 9] {
-    puts "     unwired and not abutted: $name"
+puts [format "unwired signal nets %d, wired abutted tile pin pairs %d" [llength $unwired] $abutted]
+foreach name [lrange $unwired 0 9] {
+    puts "     unwired: $name"
 }
-if {[llength $others] || $unwired == 0} {
+if {[llength $unwired] || $abutted == 0} {
     puts "FAIL abutted_nets"
     exit 1
 }

@@ -1,0 +1,269 @@
+# ---------------------------------------------------------------------------
+# engine_close.tcl : closing ECO on the engine's routed ECO database
+# ---------------------------------------------------------------------------
+
+# The ECO stage balances the clock and repairs hold on the routed wires of
+# the route stage, and then lays every wire anew, so that its figures do
+# not hold on the wires it leaves: on R08e its own estimate ended at setup
+# -61.4 ps and hold -14.7 ps, and the finished database at -108.9 ps and
+# -53.5 ps. This stage reads the ECO's routed wires extracted, moves the
+# port registers' clock leaves to the port registers' mean, repairs setup
+# by sizing and hold with buffers, and routes again. Its changes are few
+# beside the ECO's, so most nets take the same global route as before.
+# Keeping the other wires and routing only the changed nets in a fresh
+# session failed twice on R08e: after a global route of the changed nets
+# (X08) and with guides of their own (X09), the first detailed pass read
+# about 685,000 violations at a fifth of the die.
+
+source flow/eco.tcl
+source flow/clock_leaves.tcl
+set dropped_nets {}
+eco_load eco
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+eco_report routed
+
+# ---------------------------------------------------------------------------
+# Clock pin slew
+# ---------------------------------------------------------------------------
+
+# Sign-off holds register clock pins to 60 ps of slew at TT, and on R08e
+# three of the loader's entry0 registers read 78.0 ps (S12). A leaf buffer
+# whose registers see more than 65 ps at SS here is swapped for a BUFx16f
+# of its own threshold voltage. The tile drops take their guides instead.
+set upsized [dict create]
+foreach pin [all_registers -clock clk -clock_pins] {
+    if {[get_property $pin slew_max] <= 65.0 || [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+        continue
+    }
+    set driver [sta::sta_to_db_inst [get_cells -of_objects \
+        [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]]
+    if {[regexp {^BUFx\d+f?_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> vt]} {
+        set strong [$db findMaster BUFx16f_ASAP7_75t_$vt]
+        if {$strong ne "NULL" && $strong ne [$driver getMaster]} {
+            dict set upsized [$driver getName] [list $driver $strong]
+        }
+    }
+}
+dict for {name pair} $upsized {
+    lassign $pair driver strong
+    $driver swapMaster $strong
+}
+puts "close: [dict size $upsized] clock leaf buffers with slow register pins swapped for BUFx16f"
+
+# ---------------------------------------------------------------------------
+# Port registers
+# ---------------------------------------------------------------------------
+
+# Sign-off holds the registers on port paths within 5% of the period of
+# their mean at every corner (41.7 ps), and the port budgets count from
+# the register nearest the mean of all registers. On R08e the feeder's
+# act_stage1 registers lay up to 65 ps before the port registers' mean at
+# SS and the loader's entry1 registers up to 46 ps after it at FF, where
+# the port paths also missed hold. The registers on port paths are found
+# by walking the netlist from the ports through logic, in both directions.
+# The clocks, the APB port on pclk, the scan and test inputs, which
+# sign-off holds at 0, and the resets, which reach the registers only
+# through the synchronizers, start no port path on clk.
+set untimed_ports {clk pclk apb_* presetn rst_n scan_en test_mode scan_in* scan_out*}
+proc port_registers {} {
+    set block [ord::get_db_block]
+    set registers [dict create]
+    foreach direction {INPUT OUTPUT} {
+        set nets {}
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getIoType] ne $direction || [$bterm getNet] eq "NULL"} {
+                continue
+            }
+            set timed 1
+            foreach pattern $::untimed_ports {
+                if {[string match $pattern [$bterm getName]]} {
+                    set timed 0
+                }
+            }
+            if {$timed} {
+                lappend nets [$bterm getNet]
+            }
+        }
+        set seen [dict create]
+        for {set depth 0} {$depth < 40 && [llength $nets]} {incr depth} {
+            set next {}
+            foreach net $nets {
+                if {[dict exists $seen [$net getName]]} {
+                    continue
+                }
+                dict set seen [$net getName] 1
+                foreach iterm [$net getITerms] {
+                    if {$direction eq "INPUT" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+                        continue
+                    }
+                    set inst [$iterm getInst]
+                    set master [$inst getMaster]
+                    if {[$master isBlock] || [string match fake* [$master getName]]} {
+                        continue
+                    }
+                    if {[$master isSequential]} {
+                        dict set registers [$inst getName] 1
+                        continue
+                    }
+                    foreach other [$inst getITerms] {
+                        set onward [expr {$direction eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal]}]
+                        if {$onward && [$other getNet] ne "NULL"} {
+                            lappend next [$other getNet]
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    return $registers
+}
+
+# Each port register's clock arrival at SS (latest) and FF (earliest),
+# grouped by the driver of its clock net
+proc port_leaves {registers} {
+    set leaves [dict create]
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        set inst [sta::sta_to_db_inst $cell]
+        if {![dict exists $registers [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        dict lappend leaves [sta::sta_to_db_inst [get_cells -of_objects $driver]] \
+            [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    }
+    return $leaves
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set port_regs [port_registers]
+set leaves [port_leaves $port_regs]
+set all_ss {}
+set all_ff {}
+dict for {driver arrivals} $leaves {
+    foreach pair $arrivals {
+        lappend all_ss [lindex $pair 0]
+        lappend all_ff [lindex $pair 1]
+    }
+}
+set port_mean    [mean $all_ss]
+set port_mean_ff [mean $all_ff]
+puts [format "close: %d port registers on %d leaves, mean %.1f ps at SS (%.1f to %.1f), %.1f ps at FF (%.1f to %.1f)" \
+    [llength $all_ss] [dict size $leaves] $port_mean [tcl::mathfunc::min {*}$all_ss] [tcl::mathfunc::max {*}$all_ss] \
+    $port_mean_ff [tcl::mathfunc::min {*}$all_ff] [tcl::mathfunc::max {*}$all_ff]]
+
+# A leaf whose port registers reach beyond the tolerance of the mean at
+# either corner moves by whole stages. An early leaf gets a buffer of its
+# driver's master between the driver and its loads, about a trim's delay
+# (16.5 ps at SS, 8.5 ps at FF), so that the net ahead of the driver and
+# its wire stay as they are; a late leaf loses the trim nearest its driver,
+# whose input is the short net from the trim before it. The count is the
+# one that leaves the worst register's larger miss smallest.
+set stage_delay    16.5
+set stage_delay_ff 8.5
+set tolerance      25.0
+set split_count 0
+set untrim_count 0
+proc worst_miss {arrivals shift shift_ff} {
+    global port_mean port_mean_ff
+    set worst 0
+    foreach pair $arrivals {
+        lassign $pair late early
+        set worst [expr {max($worst, abs($late + $shift - $port_mean), abs($early + $shift_ff - $port_mean_ff))}]
+    }
+    return $worst
+}
+dict for {driver arrivals} $leaves {
+    set miss [worst_miss $arrivals 0 0]
+    if {$miss <= $tolerance} {
+        continue
+    }
+    set best 0
+    set chain [trim_chain $driver]
+    set removable [expr {max(0, [llength $chain] - 1)}]
+    for {set n -$removable} {$n <= 3} {incr n} {
+        set trial [worst_miss $arrivals [expr {$n * $stage_delay}] [expr {$n * $stage_delay_ff}]]
+        if {$trial < $miss - 2.0} {
+            set miss $trial
+            set best $n
+        }
+    }
+    if {$best < 0} {
+        remove_trims $chain [expr {-$best}]
+        incr untrim_count [expr {-$best}]
+    }
+    set master [expr {[string match BUF* [[$driver getMaster] getName]] ? [$driver getMaster] : [$db findMaster BUFx12f_ASAP7_75t_L]}]
+    lassign [$driver getLocation] x y
+    for {set n 0} {$n < $best} {incr n} {
+        set output [[$driver findITerm Y] getNet]
+        set buffer [odb::dbInst_create $block $master close_clock_split_$split_count]
+        set net [odb::dbNet_create $block close_clock_split_${split_count}_net]
+        $net setSigType CLOCK
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        [$buffer findITerm A] connect $output
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr split_count
+    }
+}
+puts "close: $split_count split buffers after port leaf drivers, $untrim_count trims taken off"
+
+# The nets whose pins changed are dropped from the extracted file and read
+# at placement's estimate.
+set pin_map [open $build/close_pins.txt w]
+foreach inst [$block getInsts] {
+    if {![string match close_clock_split_* [$inst getName]]} {
+        continue
+    }
+    set input [[[$inst findITerm A] getNet] getName]
+    if {![string match close_clock_split_* $input]} {
+        lappend dropped_nets $input
+    }
+}
+foreach name [lsort -unique $dropped_nets] {
+    puts $pin_map "drop $name"
+}
+close $pin_map
+exec python3 flow/spef_pins.py $build/eco_eco.spef $build/close_pins.txt $build/close_split.spef
+estimate_parasitics -placement
+foreach timing_corner $corners {
+    read_spef -corner $timing_corner $build/close_split.spef
+}
+eco_report balanced
+
+# ---------------------------------------------------------------------------
+# Setup and hold
+# ---------------------------------------------------------------------------
+
+# Hold first, then setup by sizing alone, then hold again. On R08e's
+# wires (X09) sizing first took hold from -53.6 to -71.3 ps on the
+# accumulators' sums, and the hold repair after it then stopped at
+# -48.6 ps with RSZ-0064.
+unset_dont_use [get_lib_cells HB*]
+catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 2}
+eco_report hold
+catch {repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_pin_swap \
+    -repair_tns 50 -max_passes 200}
+eco_report setup
+catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 1}
+set_dont_use [get_lib_cells HB*]
+eco_report hold
+
+# ---------------------------------------------------------------------------
+# Route
+# ---------------------------------------------------------------------------
+
+# As in the ECO stage, every net is routed again from a new global route.
+eco_route close
