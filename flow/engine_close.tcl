@@ -258,6 +258,55 @@ catch {repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -
     -repair_tns 50 -max_passes 200}
 eco_report setup
 catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 1}
+eco_report hold
+
+# The hold repair stops with RSZ-0064 and leaves endpoints behind: on E14c
+# the loader's entry1 registers behind the wl_tdata ports kept -67.3 ps at
+# FF while their setup at SS had over 150 ps to spare. Each register pin
+# still short of hold gets a delay cell in front of it, one round at a
+# time: for a miss over 20 ps the largest whose delay at SS (HB4xp67
+# 67 ps, HB2xp67 36 ps, HB1xp67 22 ps at the lightest load) leaves 30 ps
+# of its setup slack, and for a smaller miss an HB1xp67.
+# Output ports and macro pins are left to the repair above.
+proc hold_leftovers {rounds} {
+    set total 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set inserted 0
+        foreach pin [all_registers -data_pins] {
+            set hold [get_property $pin slack_min]
+            if {$hold eq "" || $hold >= 0.0} {
+                continue
+            }
+            set setup [get_property $pin slack_max]
+            set cell ""
+            set sizes [expr {$hold < -20.0 ? {HB4xp67 110.0 HB2xp67 70.0 HB1xp67 55.0} : {HB1xp67 55.0}}]
+            foreach {name room} $sizes {
+                if {$setup >= $room} {
+                    set cell ${name}_ASAP7_75t_R
+                    break
+                }
+            }
+            if {$cell eq ""} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            lassign [$inst getLocation] x y
+            set name close_hold_$::hold_cells
+            insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${name}_net \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            incr ::hold_cells
+            incr inserted
+        }
+        eco_report "hold round $round"
+        incr total $inserted
+        if {!$inserted} {
+            break
+        }
+    }
+    puts "close: $total delay cells in front of register pins short of hold"
+}
+set hold_cells 0
+hold_leftovers 4
 set_dont_use [get_lib_cells HB*]
 eco_report hold
 

@@ -60,6 +60,8 @@ C14b   gemm_engine clock tree   -80.4     -10,884      1.6      ..       ..     
 C14d   gemm_engine clock tree   -68.6     -3,552       8.3      ..       ..     C14b with root buffer
 R08    gemm_engine routing      -118.5    -22,448      -68.6    135      1,417  three passes, placement RC
 R08e   gemm_engine final        -108.9    -10,238      -53.5    78       10     ECO on R08, extracted, 75.5%
+E14    gemm_engine final        -86.7     ..           -71.9    75       7      ECO of c2f8095 on R08, drop guides, 75.5%
+E14b   gemm_engine final        -500.3    ..           ..       308      ..     E14 with M3 and M5 in the spine
 ====== =========== ============ ========= ============ ======== ======== ====== =================
 
 Function runs are listed in the following table.
@@ -177,4 +179,17 @@ F09    flat_timing  timing part on R08e: views up to 133.2 ps from flat  engine-
 X07    gemm_engine  ECO on a copy of R08 with a second balance round     engine-root.rst
                     and the clock wires kept: 116,747 violations after
                     the first detailed pass, DRT-0206, no database
+S13    gemm_engine  routing, lvs, parasitics, electrical and clocks on    engine-close.rst
+                    E14 (--only): parasitics pass; 8 routing markers, one
+                    LVS short, bus slew 1.44 ns, port skew 75.0 ps at FF
+A03    abutted_nets engine E14 with wired abutted pins: 5,572 wired       engine-close.rst
+                    pairs, no unwired net, passes; bad case fails
+X08    gemm_engine  hold repair on R08e's ECO database with an           engine-close.rst
+                    incremental global route: 686,558 violations at a
+                    fifth of the first detailed pass, stopped
+X09    gemm_engine  as X08 with guide boxes in place of the global       engine-close.rst
+                    route: 683,310 violations, stopped
+E14c   gemm_engine  closing ECO on E14 to its repairs (setup -58.6 ps,    engine-close.rst
+                    hold -67.3 ps estimated); stopped in its detailed
+                    route when the machine was replaced, no database
 ====== ============ ==================================================== ===========================
