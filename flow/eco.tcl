@@ -102,11 +102,15 @@ proc eco_route {stage} {
     }
 
     # Global route as in the route stage, with M8 offered at no capacity
-    # so that M7 stays open over the tiles
+    # so that M7 stays open over the tiles. The detailed router takes its
+    # layers when pin access first sets it up, so pin access runs with M7
+    # on top: set up with M8 on top, it laid 25 nets' jogs on M8 in R08e's
+    # loader corner, where their guides were on M6 (S12).
+    set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+    pin_access
     set_routing_layers -signal M2-M8 -clock M4-M8
     set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
     set_global_routing_layer_adjustment M8 1.0
-    pin_access
     global_route -allow_congestion -congestion_iterations 20 \
         -congestion_report_file $build/${stage}_congestion.rpt
 
@@ -116,13 +120,8 @@ proc eco_route {stage} {
     # This is the last route of the database. Three passes left 1,401
     # violations on R07e, 973 rule markers and 37 shorts at sign-off (S11),
     # so the router runs four more passes here. M8 carries the supply alone.
-    # The detailed router takes its layers from its own options, and on R08e
-    # it laid 25 nets' jogs on M8 in the loader's corner, where their guides
-    # were on M6 (S12).
     set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
     detailed_route \
-        -bottom_routing_layer M2 \
-        -top_routing_layer $top_routing_layer \
         -output_drc $build/${stage}_drc.rpt \
         -drc_report_iter_step 10 \
         -droute_end_iter 6 \

@@ -56,7 +56,7 @@ proc detailed_route {args} {
     straight_drop_guides
     write_db $build/route_global.odb
     set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-    detailed_route_all -droute_end_iter 2 -bottom_routing_layer M2 -top_routing_layer $top_routing_layer {*}$args
+    detailed_route_all -droute_end_iter 2 {*}$args
 }
 
 # The global router's data is gone after the detailed route on the engine
