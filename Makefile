@@ -59,7 +59,7 @@ gemm_engine_ROUTE  := engine_route
 gemm_engine_ROUTE_SOURCED := flow/route.tcl flow/clock_leaves.tcl
 gemm_tile_FINISH_FROM   := route
 gemm_tile_FINISH        := finish
-gemm_engine_FINISH_FROM := close
+gemm_engine_FINISH_FROM := eco
 gemm_engine_FINISH      := engine_finish
 gemm_engine_FINISH_SOURCED := flow/finish.tcl
 
@@ -169,7 +169,8 @@ $(BUILD)/gemm_engine/eco.odb: $(BUILD)/gemm_engine/eco.inputs
 	$(call run_openroad,gemm_engine,engine_eco)
 
 # The closing ECO repairs on the ECO's extracted wires and routes the
-# engine again; the finish stage starts from its database.
+# engine again. It is a trial stage: the finish stage starts from the ECO's
+# database, or from this one where FINISH_FROM=close is in its environment.
 $(BUILD)/gemm_engine/close.inputs: $(BUILD)/gemm_engine/eco.odb FORCE
 	@scripts/stamp.sh $@ $< $(call setup_files,gemm_engine) flow/engine_close.tcl flow/eco.tcl flow/clock_leaves.tcl flow/spef_pins.py
 

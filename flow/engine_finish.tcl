@@ -3,14 +3,16 @@
 # ---------------------------------------------------------------------------
 
 # The finish stage of flow/finish.tcl, which loads the routed database,
-# here loads the closing ECO's database instead.
+# here loads the ECO stage's database instead, or the closing ECO's where
+# FINISH_FROM is close (a trial stage, runs/engine-rebuild.rst).
+set finish_from [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "eco"}]
 rename source source_file
 proc source {file} {
     uplevel 1 [list source_file $file]
     if {$file eq "flow/setup.tcl"} {
         rename load_design load_design_stage
         proc load_design {stage} {
-            load_design_stage [expr {$stage eq "route" ? "close" : $stage}]
+            load_design_stage [expr {$stage eq "route" ? $::finish_from : $stage}]
         }
     }
 }
