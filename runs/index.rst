@@ -62,6 +62,11 @@ R08    gemm_engine routing      -118.5    -22,448      -68.6    135      1,417  
 R08e   gemm_engine final        -108.9    -10,238      -53.5    78       10     ECO on R08, extracted, 75.5%
 E14    gemm_engine final        -86.7     ..           -71.9    75       7      ECO of c2f8095 on R08, drop guides, 75.5%
 E14b   gemm_engine final        -500.3    ..           ..       308      ..     E14 with M3 and M5 in the spine
+T07    gemm_tile   final        +8.0      0            6.4      ..       ..     rebuild on a new machine, as T06
+E15    gemm_engine placement    -32.9     -50.5        ..       ..       ..     rebuild, 297 x 385 um
+C15    gemm_engine clock tree   -102.8    -6,047.8     -5.5     ..       ..     E15 placement
+R09    gemm_engine routing      -130.8    -19,616.6    -54.0    ..       1,238  three passes, placement RC
+R09e   gemm_engine final        -113.4    -19,637.0    -34.4    ..       44     ECO on R09, extracted, 75.5%
 ====== =========== ============ ========= ============ ======== ======== ====== =================
 
 Function runs are listed in the following table.
@@ -192,4 +197,21 @@ X09    gemm_engine  as X08 with guide boxes in place of the global       engine-
 E14c   gemm_engine  closing ECO on E14 to its repairs (setup -58.6 ps,    engine-close.rst
                     hold -67.3 ps estimated); stopped in its detailed
                     route when the machine was replaced, no database
+S14    gemm_tile    full sign-off on T07 (rebuild on a new machine):     engine-rebuild.rst
+                    SIGNOFF PASS, 27 checks pass, figures of S04
+S15    gemm_engine  full sign-off on R09e with --record: SIGNOFF OPEN,   engine-rebuild.rst
+                    23 pass; routing (48 M6 markers, 18 V6 shorts), drc
+                    (4 of M6.AUX.3), lvs (1 short), slack, clocks (pin
+                    slew 75.2 ps at TT), electrical open; parasitics and
+                    port skew pass
+K09    scan_shift   engine R09e with seven lockups: 16 chains pass       engine-rebuild.rst
+A04    abutted_nets engine R09e: no unwired net, 5,572 wired pairs,      engine-rebuild.rst
+                    passes; bad case fails
+F10    flat_timing  timing part on R09e: views up to 135.9 ps from flat  engine-rebuild.rst
+                    at SS, 108.1 ps at TT, 82.7 ps at FF, fails
+F11    flat_timing  clock part on R09e: insertion 677.7 ps at SS, fails; engine-rebuild.rst
+                    skew 94.8, 60.0 and 73.6 ps pass
+R09c   gemm_engine  closing ECO on a copy of R09e's ECO database, to     engine-rebuild.rst
+                    its repairs: setup -74.0 ps, hold -1.9 ps estimated
+                    after 631 delay cells; route not read
 ====== ============ ==================================================== ===========================

@@ -9,46 +9,48 @@ accumulators, the requantizing drain, the APB configuration port and the
 pass-through spine of the vector unit's bus. The engine performs 512 base and
 64 adapter multiply-accumulates per cycle.
 
-![Routed engine gemm_engine, run R08e](doc/images/engine_final.png) ![Placed engine gemm_engine, run E11](doc/images/engine_place.png) ![Routed tile gemm_tile, run T05](doc/images/tile_final.png)
+![Routed engine gemm_engine, run R09e](doc/images/engine_final.png) ![Placed engine gemm_engine, run E11](doc/images/engine_place.png) ![Routed tile gemm_tile, run T05](doc/images/tile_final.png)
 
 **Status: the tile is signed off, the engine is not.** The tile `gemm_tile`
 has been taken to GDS and hand-off views, and its full sign-off run S04
 ended in SIGNOFF PASS; `make signoff` from a clean clone of commit 2b46b60
-rebuilt it and ended in SIGNOFF PASS again (S10). The engine `gemm_engine`
-is routed, finished and streamed to GDS, and misses timing and routing
-sign-off. Its clock tree has one buffer at the clock pin and one register
-tree for each region that holds registers (the west column, the north band
-and the south band), fed by buffer chains of one length that run round the
-tiles, with the tree builder's branches buffered every 60 um; scan chains
-change clock through lockup latches, and each synchronizer's first stage is
-followed in its chain by its second stage. The ECO stage after routing
-balances the clock leaves on the extracted wires at SS and FF at once,
-adding trims to early leaves and taking the tree stage's trims off late
-ones, repairs slew, setup by sizing and hold by delay buffers, and routes
-the design again with seven detailed passes; since R08e it also legalizes
-its trims and takes off those that came out too slow (run X07 to its
-repairs only). The latest layout, R08e, was
-built by the committed scripts of commit ea372b8 from the E13 placement
-(`runs/engine-root.rst`): at SS it reads setup -108.7 ps and hold -47.0 ps,
-at FF setup +81.9 ps and hold -53.8 ps, against R07e's -251.2 ps and
--57.0 ps, with 10 detailed-route violations against 1,401 and 262 rule
-markers in the finish stage against 1,226. Its full sign-off run S12
-(`--record`) passes lock, size, placement, structure, design, coverage,
-bench, grid, equiv, rtl, corners, gatesim, macros, power, IR drop,
-constrained, sdc, mutants, levels and goals (20 checks); crossings and exceptions fail only on their
-pending rows, which the run showed to be stale and which are now removed.
-It fails routing (14 rule markers, all on M8 between the supply straps and
-the drops to two inner tiles, and 25 nets with wires on M8), LVS (one
-short, at that marker), slack, clocks (port skew up to 58.8 ps at SS),
-electrical (the vector bus, 1.46 ns of slew), and parasitics (the check's
-fault with abutted pins); DRC, run by the deck on 234 of the die's 1,170
-windows, finds two violations of one rule beyond a stock block's (M8.L.1,
-at the same drop), against 1,498 of 19 rules on R04e (S07). Open items are listed in
-`signoff/pending`, and runs are described in `runs/index.rst` and
-`runs/engine-root.rst`. The pictures show the routed engine R08e with its
-clock wires, the placement density of E11 with the 16 tiles, the spine,
-the west macro column and the south band of accumulators, and the routed
-tile.
+rebuilt it and ended in SIGNOFF PASS again (S10), and so did its rebuild on
+a new machine from commit 3266b07 (T07, S14), with the figures of S04. The
+engine `gemm_engine` is routed, finished and streamed to GDS, and misses
+timing and routing sign-off. Its clock tree has one buffer at the clock pin
+and one register tree for each region that holds registers (the west
+column, the north band and the south band), fed by buffer chains of one
+length that run round the tiles, with the tree builder's branches buffered
+every 60 um; scan chains change clock through lockup latches, and each
+synchronizer's first stage is followed in its chain by its second stage.
+The ECO stage after routing balances the clock leaves on the extracted
+wires at SS and FF at once, adding trims to early leaves and taking the
+tree stage's trims off late ones, repairs slew, setup by sizing and hold by
+delay buffers, and routes the design again with seven detailed passes; the
+16 tile drops take guides of their own, straight along the band on M6 and
+down M7 to each tile's clock bar. The finish stage wires the abutted tile
+pins. The latest layout, R09e, was built on a new machine from the
+committed scripts (`runs/engine-rebuild.rst`): at SS it reads setup
+-113.4 ps and hold -41.1 ps, at FF setup +91.9 ps and hold -35.1 ps
+(R08e: -108.9 ps, -47.0 ps, +81.9 ps, -53.8 ps), with 44 detailed-route
+violations. Its full sign-off run S15 (`--record`) ended in SIGNOFF OPEN, every
+failure on a pending row: it passes lock, size, placement, design,
+structure, coverage, crossings, grid, bench, equiv, parasitics, corners,
+rtl, gatesim, power, macros, IR drop, exceptions, constrained, sdc,
+mutants, levels and goals (23 checks). It fails routing (48 M6 markers and
+18 shorts on V6 where supply vias meet the vector bus wires in the spine
+and one net in the loader's corner; no signal wire above M7), LVS (one
+short there), DRC (4 violations of M6.AUX.3 at that net, in 234 of the
+die's 1,170 windows), slack, clocks (clock-pin slew of 75.2 ps at TT at 8
+register pins; the port registers now pass) and electrical (the vector
+bus, 1.47 ns of slew).
+Open items are listed in `signoff/pending`, and runs are described in
+`runs/index.rst` and `runs/engine-rebuild.rst`. A closing ECO stage
+(`flow/engine_close.tcl`) that repairs once more on the ECO's extracted
+wires and routes again is a trial stage, outside `make engine-gds`; its run
+on R09e is R09c. The pictures show the routed engine R09e, the placement
+density of E11 with the 16 tiles, the spine, the west macro column and the
+south band of accumulators, and the routed tile.
 
 The RTL is frozen at commit a7cbe71. A later change to `rtl/` needs a
 reason from a sign-off report, a review finding or a failing test.
@@ -60,17 +62,17 @@ measured figure and the run that gave it. A dash means not yet measured.
 
 | Target | Specification | gemm_tile | gemm_engine |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833.3 ps, setup slack >= 0 | +8.0 ps (S04) | -9.5 ps at placement (E11, E13); -68.6 ps after the clock tree (C14d); -169.9 ps extracted after routing (R08); -108.7 ps after the ECO (R08e, S12) |
-| Hold at FF | slack >= 0 with 8 ps uncertainty | +6.4 ps (S04) | +8.3 ps after the clock tree (C14d); -63.4 ps extracted after routing, worst of SS and FF (R08); -53.8 ps at FF and -47.0 ps at SS after the ECO (R08e, S12) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833.3 ps, setup slack >= 0 | +8.0 ps (S04, S14) | -32.9 ps at placement (E15); -102.8 ps after the clock tree (C15); -116.2 ps extracted after routing (R09); -113.4 ps after the ECO (R09e, S15); R08e: -108.7 ps (S12) |
+| Hold at FF | slack >= 0 with 8 ps uncertainty | +6.4 ps (S04, S14) | -5.5 ps after the clock tree (C15); -35.1 ps at FF, -15.8 ps at TT and -41.1 ps at SS after the ECO (R09e, S15); R08e: -53.8 ps at FF (S12) |
 | Throughput | >= 0.99 token rows per cycle | 1.0 in the engine bench (S04) | 1.0 (engine bench, M03) |
-| Clock insertion | <= 350 ps tile, <= 595 ps engine | 187 ps at SS (S02) | 495.0 to 736.5 ps at SS, up to 556.0 ps at TT and 474.7 ps at FF on R08e (F08) |
-| Clock skew | <= 80 ps tile, <= 100 ps engine | 17.9 ps (S02) | 163.1 ps at SS, 105.2 ps at TT, 94.1 ps at FF on R08e (F08), from one accumulator leaf |
-| Static IR drop | 1.0% tile, 2.0% engine | 0.15% (S02) | 1.32% VDD, 1.23% VSS on R08e (S12) |
-| SLVT share | <= 28% of cells | 12.2% (T05) | 16.0% (R08e) |
-| Outline | tile near square at 60%, engine rectangle with channels <= 10 um | 63.9 x 69.1 um, 62.5% placed (T02), 69.3% routed (T05) | 297.2 x 384.8 um, spine 8.64 um (E11, E13), 75.5% (R08e) |
-| Tile Liberty against flat timing | within 10 ps at SS, TT, FF | up to 172.4 ps apart on the engine R04e (F06) | up to 133.2 ps apart on R08e (F09), 172.4 ps on R04e (F06) |
-| Layers | tile M1-M6, engine M1-M7, M8-M9 power | routing check passes (S04) | 25 nets with wires on M8, over the limit of M7 (S12) |
-| DRC and LVS | no error beyond a stock block's | 0 and pass (S04) | 10 detailed-route violations (R08e), 1,401 (R07e); 14 routing markers, one short in LVS and 2 deck violations of one rule (M8.L.1) beyond a stock block's in 234 windows (S12); 1,498 of 19 rules on R04e (S07) |
+| Clock insertion | <= 350 ps tile, <= 595 ps engine | 187 ps at SS (S02); 212.8 ps at SS inside the engine R09e (F11) | 504.1 to 677.7 ps at SS, up to 515.7 ps at TT and 448.2 ps at FF on R09e (F11) |
+| Clock skew | <= 80 ps tile, <= 100 ps engine | 17.9 ps (S02); 16.4 ps at SS inside the engine R09e (F11) | 94.8 ps at SS, 60.0 ps at TT, 73.6 ps at FF on R09e (F11) |
+| Static IR drop | 1.0% tile, 2.0% engine | 0.15% (S02) | 1.32% VDD, 1.23% VSS on R09e (S15) |
+| SLVT share | <= 28% of cells | 12.2% (T05) | 16.1% (R09e) |
+| Outline | tile near square at 60%, engine rectangle with channels <= 10 um | 63.9 x 69.1 um, 62.5% placed (T02), 69.3% routed (T05) | 297.2 x 384.8 um, spine 8.64 um (E11, E13), 75.5% (R09e) |
+| Tile Liberty against flat timing | within 10 ps at SS, TT, FF | up to 135.9 ps apart on the engine R09e (F10) | up to 135.9 ps (SS), 108.1 ps (TT) and 82.7 ps (FF) apart on R09e (F10) |
+| Layers | tile M1-M6, engine M1-M7, M8-M9 power | routing check passes (S04, S14) | no signal wire above M7 (S15); R08e: 25 nets on M8 (S12) |
+| DRC and LVS | no error beyond a stock block's | 0 and pass (S04, S14) | 44 detailed-route violations (R09e), 10 on R08e; 48 M6 markers and 18 V6 shorts in routing, one short in LVS and 4 deck violations of one rule (M6.AUX.3) beyond a stock block's in 234 windows (S15); R08e: 14 markers, one short, 2 of M8.L.1 (S12) |
 | Cells | about 27,000 per tile, 18,000 at the top | 17,161 synthesized (T02) | 34,681 synthesized (E06) |
 
 The tile synthesizes to fewer cells than planned at the largest accepted
@@ -97,19 +99,20 @@ ECO stage to give the machine to R07e.
 The `signoff` command is the project's sign-off. The project's own scripts
 cover what it does not measure, as the following table shows. Each has a
 bad case under `tests/cases/` on which it was seen to fail. Sign-off's
-parasitics check counts the 5,572 nets between abutted tile pins, which have
-no wire to extract, as unrouted. That item stays open in `signoff/pending`
-with a reason that starts with `tool:`, and `scripts/abutted_nets.tcl`
-stands in for it.
+parasitics check counted the 5,572 nets between abutted tile pins, which
+had no wire to extract, as unrouted, and a pending row with a reason that
+started with `tool:` held the item open. The finish stage now gives each
+of them a straight segment between the pin centres, and the check passes
+(S15); `scripts/abutted_nets.tcl` now requires every signal net to be wired.
 
 | Check | Script | State |
 |---|---|---|
 | Four-state reset simulation (Icarus): no control output unknown after reset | `scripts/reset_x.sh` | passes on a7cbe71; fails as it must on `tests/cases/reset_x_bad.patch` |
 | Floorplan, pins, twins, channels, macro orientation, layers, scan chains | `scripts/check_floorplan.tcl` | passes on the tile (T02) and the engine (E03); fails as it must on `tests/cases/check_floorplan_bad.tcl` |
-| Scan shift simulation through every chain, lockup latches included | `scripts/scan_shift.sh` | passes on the routed tile (4 chains) and the routed engine R08e with seven lockups (16 chains, K08); fails as it must on `tests/cases/scan_shift_bad.tcl` and on `tests/cases/scan_shift_lockup_bad.tcl` (K06) |
-| Every unwired signal net joins abutted tile pins, in place of sign-off's parasitics check on those nets | `scripts/abutted_nets.tcl` | passes on R08e: 5,572 unwired nets, all abutted tile pin pairs (A02); fails as it must on `tests/cases/abutted_nets_bad.tcl` |
-| Flat timing of the assembled array against the tile's Liberty | `scripts/flat_timing.sh` | fails: the views lie up to 133.2 ps from flat timing on the routed engine R08e (F09), 172.4 ps on R04e (F06); fails as it must on `tests/cases/flat_timing_bad.awk` |
-| Clock insertion and skew of both levels | `scripts/clock_report.tcl` through `scripts/flat_timing.sh` | tile alone passes (212.8 ps, 16.4 ps at SS); on R08e (F08) the engine fails insertion at SS (736.5 ps over 595 ps) and skew at SS and TT (163.1 and 105.2 ps), passes both at FF (474.7 and 94.1 ps); on R07e (F07) its skew passed at every corner; fails as it must on `tests/cases/clock_report_bad.awk` |
+| Scan shift simulation through every chain, lockup latches included | `scripts/scan_shift.sh` | passes on the routed tile (4 chains) and the routed engine R09e with seven lockups (16 chains, K09); fails as it must on `tests/cases/scan_shift_bad.tcl` and on `tests/cases/scan_shift_lockup_bad.tcl` (K06) |
+| Every signal net wired, the nets between abutted tile pins included | `scripts/abutted_nets.tcl` | passes on R09e: no unwired signal net, 5,572 wired abutted tile pin pairs (A04); fails as it must on `tests/cases/abutted_nets_bad.tcl` (A04) |
+| Flat timing of the assembled array against the tile's Liberty | `scripts/flat_timing.sh` | fails: the views lie up to 135.9 ps from flat timing on the routed engine R09e (F10), 133.2 ps on R08e (F09); fails as it must on `tests/cases/flat_timing_bad.awk` |
+| Clock insertion and skew of both levels | `scripts/clock_report.tcl` through `scripts/flat_timing.sh` | tile alone passes (212.8 ps, 16.4 ps at SS); on R09e (F11) the engine fails insertion at SS (677.7 ps over 595 ps) and passes skew at every corner (94.8, 60.0 and 73.6 ps) and insertion at TT and FF; fails as it must on `tests/cases/clock_report_bad.awk` |
 
 ## Repository
 
@@ -146,3 +149,4 @@ checkout:
 | `make engine-place`  | the engine through detailed placement                         |
 | `make -k signoff`    | every level to GDS, the full sign-off and the own checks      |
 | `make views`         | the hand-off views of both levels                             |
+| `make engine-close`  | the closing ECO trial on the engine's ECO database (not part of `make signoff`) |
