@@ -172,7 +172,7 @@ $(BUILD)/gemm_engine/eco.odb: $(BUILD)/gemm_engine/eco.inputs
 # engine again. It is a trial stage: the finish stage starts from the ECO's
 # database, or from this one where FINISH_FROM=close is in its environment.
 $(BUILD)/gemm_engine/close.inputs: $(BUILD)/gemm_engine/eco.odb FORCE
-	@scripts/stamp.sh $@ $< $(call setup_files,gemm_engine) flow/engine_close.tcl flow/eco.tcl flow/clock_leaves.tcl flow/spef_pins.py
+	@scripts/stamp.sh $@ $< $(call setup_files,gemm_engine) flow/engine_close.tcl flow/eco.tcl flow/clock_leaves.tcl flow/bus_guides.tcl flow/spef_pins.py
 
 $(BUILD)/gemm_engine/close.odb: $(BUILD)/gemm_engine/close.inputs
 	$(call run_openroad,gemm_engine,engine_close)

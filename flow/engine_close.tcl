@@ -17,6 +17,7 @@
 
 source flow/eco.tcl
 source flow/clock_leaves.tcl
+source flow/bus_guides.tcl
 set dropped_nets {}
 eco_load eco
 set db    [ord::get_db]
@@ -46,6 +47,68 @@ foreach pin [all_registers -clock clk -clock_pins] {
         }
     }
 }
+# A leaf whose slowest register pin reads over 72 ps at SS, about 60 ps
+# at TT, is split as well: the loader's adp leaves span 65 um of the west
+# column with 31 registers, and their pins read up to 75.2 ps at TT on
+# R09e (S15), where a BUFx16f alone takes off a few ps. The registers
+# farther from the driver along the leaf's longer side go to a copy of
+# the driver at their centre, on the same input net.
+set slow_leaves [dict create]
+foreach pin [all_registers -clock clk -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= 72.0 || [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+        continue
+    }
+    set driver [sta::sta_to_db_inst [get_cells -of_objects \
+        [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]]
+    if {[string match BUF* [[$driver getMaster] getName]]} {
+        dict set slow_leaves [$driver getName] $driver
+    }
+}
+set leaf_splits 0
+dict for {name driver} $slow_leaves {
+    set output [[$driver findITerm Y] getNet]
+    set input  [[$driver findITerm A] getNet]
+    set sinks {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] >= \
+        [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] ? 2 : 1}]
+    lassign [$driver getLocation] dx dy
+    set driver_side [expr {$axis == 2 ? $dy : $dx}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    # The half farther from the driver moves
+    set low  [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+    set low_mean  [expr {[tcl::mathop::+ {*}[lmap sink $low {lindex $sink $axis}]] / double([llength $low])}]
+    set high_mean [expr {[tcl::mathop::+ {*}[lmap sink $high {lindex $sink $axis}]] / double([llength $high])}]
+    set moved [expr {abs($high_mean - $driver_side) > abs($low_mean - $driver_side) ? $high : $low}]
+    set master [expr {[dict exists $upsized $name] ? [lindex [dict get $upsized $name] 1] : [$driver getMaster]}]
+    set copy [odb::dbInst_create $block $master close_leaf_split_$leaf_splits]
+    set net  [odb::dbNet_create $block close_leaf_split_${leaf_splits}_net]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $net
+    foreach sink $moved {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    set cx [expr {int([tcl::mathop::+ {*}[lmap sink $moved {lindex $sink 1}]] / double([llength $moved]))}]
+    set cy [expr {int([tcl::mathop::+ {*}[lmap sink $moved {lindex $sink 2}]] / double([llength $moved]))}]
+    $copy setLocation $cx $cy
+    $copy setPlacementStatus PLACED
+    lappend dropped_nets [$input getName] [$output getName]
+    incr leaf_splits
+}
+puts "close: $leaf_splits clock leaves over 72 ps at SS split in two"
 dict for {name pair} $upsized {
     lassign $pair driver strong
     $driver swapMaster $strong
@@ -315,4 +378,15 @@ eco_report hold
 # ---------------------------------------------------------------------------
 
 # As in the ECO stage, every net is routed again from a new global route.
+# The nets that cross the array take the strongest drivers and guides of
+# their own beside the tile drops' (flow/bus_guides.tcl). Five of a gcell
+# column's seven M7 tracks put every column within 2.1 um of its net's
+# pins on R09's global route, where half of them left 29.7 um.
+bus_drivers [crossing_nets]
+edge_via_blockages
+rename straight_drop_guides drop_guides_only
+proc straight_drop_guides {} {
+    drop_guides_only
+    bus_guides 0.75
+}
 eco_route close
