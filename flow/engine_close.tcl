@@ -50,9 +50,10 @@ foreach pin [all_registers -clock clk -clock_pins] {
 # A leaf whose slowest register pin reads over 72 ps at SS, about 60 ps
 # at TT, is split as well: the loader's adp leaves span 65 um of the west
 # column with 31 registers, and their pins read up to 75.2 ps at TT on
-# R09e (S15), where a BUFx16f alone takes off a few ps. The registers
-# farther from the driver along the leaf's longer side go to a copy of
-# the driver at their centre, on the same input net.
+# R09e (S15). With the BUFx16f alone adp[0][0] still read 60.7 ps on R09c
+# (S16), and with the split no adp pin was over the limit on R09f (S17).
+# The registers farther from the driver along the leaf's longer side go
+# to a copy of the driver at their centre, on the same input net.
 set slow_leaves [dict create]
 foreach pin [all_registers -clock clk -clock_pins] {
     set slew [get_property $pin slew_max]
@@ -380,10 +381,12 @@ eco_report hold
 # As in the ECO stage, every net is routed again from a new global route.
 # The nets that cross the array take the strongest drivers and guides of
 # their own beside the tile drops' (flow/bus_guides.tcl). Five of a gcell
-# column's seven M7 tracks put every column within 2.1 um of its net's
-# pins on R09's global route, where half of them left 29.7 um.
+# column's seven M7 tracks put every column within 2.4 um of its net's
+# pins on R09f's global route; on R09's, half of them left 29.7 um. V6
+# blockages within 0.1 um of the tile edges that face the engine's cells
+# changed nothing in R09g: the router kept the same two cuts at the west
+# edge of u_tile_r0c0 and counted them against the blockage.
 bus_drivers [crossing_nets]
-edge_via_blockages
 rename straight_drop_guides drop_guides_only
 proc straight_drop_guides {} {
     drop_guides_only

@@ -91,11 +91,12 @@ FF, now that the abutted tile pins are wired (section 2 of
 ``runs/engine-close.rst``), and the clocks check's port skew at every
 corner. Open:
 
-* routing: 48 M6 short markers and 18 shorts on V6 where the supply's vias
-  meet signal wires, on the vector bus wires in the spine
-  (``u_vector_bus.north_data[170]``, ``[291]``, ``[435]``, ``[91]`` and
-  more) and on ``adp[0][42]`` in the loader's corner at (27.7, 324.2) um;
-  the top-layer item passes, with no signal wire above M7;
+* routing: 48 M6 short markers and 18 shorts to the supply at V6 cuts, on
+  the vector bus wires at the spine (``u_vector_bus.north_data[170]``,
+  ``[291]``, ``[435]``, ``[91]`` and more) and on ``adp[0][42]`` in the
+  loader's corner at (27.7, 324.2) um, whose cause section 1 of
+  ``runs/engine-bus.rst`` gives; the top-layer item passes, with no signal
+  wire above M7;
 * lvs: one short, VDD to VSS to ``adp[0][42]`` to ``net27587``;
 * drc: in 234 of the die's 1,170 windows, 4 violations of M6.AUX.3 (M6 may
   not bend) at ``adp[0][42]``, beyond a stock block's rules;
@@ -159,4 +160,6 @@ The hold repair stopped with RSZ-0064 as before, and the 631 delay cells
 put in front of register pins took hold from -34.4 to -1.9 ps without
 moving setup. The stage's full route was still in its detailed passes when
 these records were written; its figures after routing are not known, and
-the finish stage keeps starting from the ECO's database.
+the finish stage keeps starting from the ECO's database. The stage ran
+again in full under the same name, and its route and sign-off figures are
+in ``runs/engine-bus.rst``.

@@ -185,8 +185,9 @@ X07    gemm_engine  ECO on a copy of R08 with a second balance round     engine-
                     and the clock wires kept: 116,747 violations after
                     the first detailed pass, DRT-0206, no database
 S13    gemm_engine  routing, lvs, parasitics, electrical and clocks on    engine-close.rst
-                    E14 (--only): parasitics pass; 8 routing markers, one
-                    LVS short, bus slew 1.44 ns, port skew 75.0 ps at FF
+                    E14 (--only): parasitics pass; 8 routing markers,
+                    one LVS short, bus slew 1.44 ns, port skew 75.0 ps
+                    at FF
 A03    abutted_nets engine E14 with wired abutted pins: 5,572 wired       engine-close.rst
                     pairs, no unwired net, passes; bad case fails
 X08    gemm_engine  hold repair on R08e's ECO database with an           engine-close.rst
@@ -214,4 +215,23 @@ F11    flat_timing  clock part on R09e: insertion 677.7 ps at SS, fails; engine-
 R09c   gemm_engine  closing ECO on a copy of R09e's ECO database, to     engine-rebuild.rst
                     its repairs: setup -74.0 ps, hold -1.9 ps estimated
                     after 631 delay cells; route not read
+HX     gemm_engine  hold buffers on failing setup paths taken out of     engine-bus.rst
+                    R09e's ECO database, timing only: setup -98.3 ps,
+                    hold -26.4 ps after 927 delay cells; not kept
+R09d   gemm_engine  closing ECO with HX's step: setup -73.6 ps, hold     engine-bus.rst
+                    -17.9 ps estimated; stopped in its global route
+R09c   gemm_engine  closing ECO routed again in full: 32 detailed-route  engine-bus.rst
+                    violations, final -86.9 ps SS, +58.0 ps TT, hold
+                    -27.7 ps FF
+S16    gemm_engine  routing, lvs, slack, clocks, electrical and          engine-bus.rst
+                    parasitics on R09c (--only): 38 M6 markers, one LVS
+                    short, bus slew 1.44 ns, port skew 46.9 ps at FF
+R09f   gemm_engine  closing ECO with guides for the 517 crossing nets    engine-bus.rst
+                    and two leaf splits: 9 detailed-route violations,
+                    final -127.3 ps SS, -40.1 ps TT, hold -30.8 ps SS
+S17    gemm_engine  routing, lvs, slack, clocks and electrical on R09f   engine-bus.rst
+                    (--only): 9 markers, none on the bus, one LVS short,
+                    bus slew 0.749 ns, clock-pin slew 67.5 ps at TT
+R09g   gemm_engine  R09f with V6 blockages at the tile edges: the same   engine-bus.rst
+                    route and figures, 11 violations; blockages removed
 ====== ============ ==================================================== ===========================

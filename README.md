@@ -38,17 +38,23 @@ failure on a pending row: it passes lock, size, placement, design,
 structure, coverage, crossings, grid, bench, equiv, parasitics, corners,
 rtl, gatesim, power, macros, IR drop, exceptions, constrained, sdc,
 mutants, levels and goals (23 checks). It fails routing (48 M6 markers and
-18 shorts on V6 where supply vias meet the vector bus wires in the spine
-and one net in the loader's corner; no signal wire above M7), LVS (one
+18 shorts to the supply, where vector bus wires and three other nets jog
+on M6 inside the tiles' obstruction; no signal wire above M7), LVS (one
 short there), DRC (4 violations of M6.AUX.3 at that net, in 234 of the
 die's 1,170 windows), slack, clocks (clock-pin slew of 75.2 ps at TT at 8
 register pins; the port registers now pass) and electrical (the vector
 bus, 1.47 ns of slew).
 Open items are listed in `signoff/pending`, and runs are described in
-`runs/index.rst` and `runs/engine-rebuild.rst`. A closing ECO stage
-(`flow/engine_close.tcl`) that repairs once more on the ECO's extracted
-wires and routes again is a trial stage, outside `make engine-gds`; its run
-on R09e is R09c. The pictures show the routed engine R09e, the placement
+`runs/index.rst`, `runs/engine-rebuild.rst` and `runs/engine-bus.rst`. A
+closing ECO stage (`flow/engine_close.tcl`) that repairs once more on the
+ECO's extracted wires and routes again is a trial stage, outside
+`make engine-gds`; its runs on R09e are R09c, R09f and R09g. With guides of
+their own for the 517 nets that cross the tile array (`flow/bus_guides.tcl`)
+no bus wire is left among the routing markers (9 on R09f, S17) and the
+bus's slew falls to 0.75 ns, still over 320 ps; but after its route setup
+reads -127.3 ps at SS and -40.1 ps at TT and one port register is over the
+skew limit, so the finish stage still starts from the ECO's database. The
+pictures show the routed engine R09e, the placement
 density of E11 with the 16 tiles, the spine, the west macro column and the
 south band of accumulators, and the routed tile.
 
