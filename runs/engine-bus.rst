@@ -1,9 +1,9 @@
 .. ---------------------------------------------------------------------------
-.. engine-bus.rst : runs HX to R09g, the crossing nets and the closing ECO
+.. engine-bus.rst : runs HX to R09h, the crossing nets and the closing ECO
 .. ---------------------------------------------------------------------------
 
 =====================================================================
-HX to R09g: the nets that cross the array, and the closing ECO routed
+HX to R09h: the nets that cross the array, and the closing ECO routed
 =====================================================================
 
 Every run here started from a copy of R09e's ECO database
@@ -207,14 +207,39 @@ two leaf splits, and their worst paths are the same (the loader's
 ``read_pointer`` to a feeder SRAM's write data). The closing ECO's own
 estimate before its route (-72.5 to -74.0 ps) is not what the route
 gives. R09f also fails setup at TT and FF on ``act_slot[1]`` to
-``tok_slot[1]``, where R09c and R09e pass; that net is one of the four
-wire-buffer nets that section 2 guides, and no run has yet told whether
-the guide is the cause. Port skew, which R09e passed, fails on R09c and
+``tok_slot[1]``, where R09c and R09e pass; its path runs through one of the
+four wire-buffer nets that section 2 guides, but R09h (section 9), with
+guides for the bus alone, fails in the same way, so those guides are not
+the cause. Port skew, which R09e passed, fails on R09c and
 R09f.
 
 The finish stage therefore still starts from the ECO's database (R09e),
 and the closing ECO with the crossing nets' guides stays a trial stage.
 Open: a repeater for each bus wire in the spine; the two shorts at
 ``adp[0][52]``'s pin on the west edge of ``u_tile_r0c0`` and at
-``net27673`` beside the spine; the guides' effect on the wire buffers'
-nets; and port skew after the closing ECO's route.
+``net27673`` beside the spine; the cause of the setup miss at
+``tok_slot[1]``; and port skew after the closing ECO's route.
+
+9 Guides for the bus alone (R09h)
+=================================
+
+R09h ran commit 3b38f0d's closing ECO on eight threads with one change in
+its working copy: the guides and driver swaps were limited to the nets
+named ``u_vector_bus.*`` (513 nets on 96 columns, within 2.37 um). Its
+repairs were R09f's, and the seven detailed passes left 14,296, 1,924,
+1,117, 17, 9, 6 and 6 violations: ``adp[0][52]`` and ``net27673`` as in
+R09f, without the M3 spacing markers. The finish stage reads:
+
+====== ========= ========= ========= ========= ========= =========
+Corner Setup WNS Setup TNS Hold WNS  Hold TNS  Clock min Clock max
+====== ========= ========= ========= ========= ========= =========
+SS     -124.3    -12,773.5 -31.2     -152.6    344.9     641.5
+TT     -43.3     -43.3     -6.6      -11.1     287.2     484.7
+FF     -3.8      -3.8      -18.4     -478.6    235.4     405.0
+====== ========= ========= ========= ========= ========= =========
+
+with 238 finish markers; ``tok_slot[1]`` reads -98.0 ps at SS (R09f:
+-96.5 ps). The TT and FF misses stay without the wire buffers' guides, so
+the change was not kept, and no sign-off ran on R09h. What R09c lacks and
+R09f and R09h share are the bus's guides and INVx13 drivers and the two
+leaf splits; which of them moves ``tok_slot[1]`` is not yet known.

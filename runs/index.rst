@@ -234,4 +234,6 @@ S17    gemm_engine  routing, lvs, slack, clocks and electrical on R09f   engine-
                     bus slew 0.749 ns, clock-pin slew 67.5 ps at TT
 R09g   gemm_engine  R09f with V6 blockages at the tile edges: the same   engine-bus.rst
                     route and figures, 11 violations; blockages removed
+R09h   gemm_engine  R09f with guides for the bus alone: 6 violations,    engine-bus.rst
+                    final -124.3 ps SS, -43.3 ps TT; not kept
 ====== ============ ==================================================== ===========================
