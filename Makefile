@@ -59,7 +59,7 @@ gemm_engine_ROUTE  := engine_route
 gemm_engine_ROUTE_SOURCED := flow/route.tcl flow/clock_leaves.tcl
 gemm_tile_FINISH_FROM   := route
 gemm_tile_FINISH        := finish
-gemm_engine_FINISH_FROM := eco
+gemm_engine_FINISH_FROM := close
 gemm_engine_FINISH      := engine_finish
 gemm_engine_FINISH_SOURCED := flow/finish.tcl
 
@@ -168,11 +168,12 @@ $(BUILD)/gemm_engine/eco.inputs: $(BUILD)/gemm_engine/route.odb FORCE
 $(BUILD)/gemm_engine/eco.odb: $(BUILD)/gemm_engine/eco.inputs
 	$(call run_openroad,gemm_engine,engine_eco)
 
-# The closing ECO repairs on the ECO's extracted wires and routes the
-# engine again. It is a trial stage: the finish stage starts from the ECO's
-# database, or from this one where FINISH_FROM=close is in its environment.
+# The closing ECO repairs on the ECO's extracted wires, repeats the vector
+# bus in the spine across the tiles' M6 and routes the engine again; the
+# finish stage starts from its database.
 $(BUILD)/gemm_engine/close.inputs: $(BUILD)/gemm_engine/eco.odb FORCE
-	@scripts/stamp.sh $@ $< $(call setup_files,gemm_engine) flow/engine_close.tcl flow/eco.tcl flow/clock_leaves.tcl flow/bus_guides.tcl flow/spef_pins.py
+	@scripts/stamp.sh $@ $< $(call setup_files,gemm_engine) flow/engine_close.tcl flow/eco.tcl flow/clock_leaves.tcl flow/bus_guides.tcl flow/spef_pins.py \
+	    $(BUILD)/gemm_tile/views/gemm_tile_route.lef
 
 $(BUILD)/gemm_engine/close.odb: $(BUILD)/gemm_engine/close.inputs
 	$(call run_openroad,gemm_engine,engine_close)
@@ -195,7 +196,7 @@ tile-cts:            $(BUILD)/gemm_tile/cts.odb
 tile-route:          $(BUILD)/gemm_tile/route.odb
 tile-final:          $(BUILD)/gemm_tile/final.odb $(BUILD)/gemm_tile/final.png
 tile-gds:            $(BUILD)/gemm_tile/final.gds
-tile-views:          $(BUILD)/gemm_tile/views/gemm_tile.lef
+tile-views:          $(BUILD)/gemm_tile/views/gemm_tile.lef $(BUILD)/gemm_tile/views/gemm_tile_route.lef
 views:               tile-views
 
 engine-synth:        $(BUILD)/gemm_engine/synth.v
@@ -234,6 +235,11 @@ $(BUILD)/gemm_tile/views/gemm_tile.lef: $(BUILD)/gemm_tile/views.inputs
 
 $(BUILD)/gemm_tile/views/gemm_tile_SS.lib: $(BUILD)/gemm_tile/views/gemm_tile.lef
 $(BUILD)/gemm_tile/views/gemm_tile.gds: $(BUILD)/gemm_tile/views/gemm_tile.lef
+
+# The abstract with the tile's own M6 shapes in place of its M6
+# obstruction, for the engine's closing ECO and its sign-off
+$(BUILD)/gemm_tile/views/gemm_tile_route.lef: $(BUILD)/gemm_tile/views/gemm_tile.lef flow/tile_route_lef.py
+	@$(KLAYOUT) -r flow/tile_route_lef.py -rd lef=$< -rd gds=$(BUILD)/gemm_tile/views/gemm_tile.gds -rd out=$@
 
 # ---------------------------------------------------------------------------
 # Continuous integration

@@ -394,7 +394,11 @@ the token control at the top of tile row 0, next to the core reset
 synchronizer.
 
 Tile signals route on M1 to M6. The engine routes signals up to M7, over the
-tiles too, and uses M8 and M9 only for power.
+tiles too, and uses M8 and M9 only for power. Over a tile the engine keeps
+off M1 to M5, and uses M6 only between the tile's own M6 shapes (its supply
+straps and its few M6 wires), which a second abstract of the tile,
+``gemm_tile_route.lef``, states shape by shape; the vector bus reaches its
+repeaters in the spine that way across the tile edges beside it.
 
 7 Clock and power
 =================

@@ -25,6 +25,10 @@ set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 eco_report routed
 
+# The tiles' abstract with their M6 shapes in detail, so that the bus can
+# cross the tile edges beside the spine on M6 to its repeaters
+tile_m6_detail $tile_views/gemm_tile_route.lef
+
 # ---------------------------------------------------------------------------
 # Clock pin slew
 # ---------------------------------------------------------------------------
@@ -284,6 +288,25 @@ dict for {driver arrivals} $leaves {
 }
 puts "close: $split_count split buffers after port leaf drivers, $untrim_count trims taken off"
 
+# ---------------------------------------------------------------------------
+# Bus repeaters
+# ---------------------------------------------------------------------------
+
+# Each net that crosses the array gets a BUFx12f in the spine near the
+# array's middle (flow/bus_guides.tcl), in a gcell row within 52.7 um of
+# it on R10a, with half of each row's free M6 tracks beside the spine in
+# use. Its drivers take the strongest inverter or buffer of their kind, as
+# on R09f. On R10a the bus read up to 0.41 ns of slew at SS (1.47 ns on
+# R09e) where a repeater stood far from the middle.
+set repeated [bus_repeaters BUFx12f_ASAP7_75t_L 0.5 0.75]
+set north_halves {}
+foreach entry $repeated {
+    lassign $entry north south
+    lappend north_halves $north
+    lappend dropped_nets [$north getName]
+}
+bus_drivers $north_halves
+
 # The nets whose pins changed are dropped from the extracted file and read
 # at placement's estimate.
 set pin_map [open $build/close_pins.txt w]
@@ -379,17 +402,17 @@ eco_report hold
 # ---------------------------------------------------------------------------
 
 # As in the ECO stage, every net is routed again from a new global route.
-# The nets that cross the array take the strongest drivers and guides of
-# their own beside the tile drops' (flow/bus_guides.tcl). Five of a gcell
-# column's seven M7 tracks put every column within 2.4 um of its net's
-# pins on R09f's global route; on R09's, half of them left 29.7 um. V6
-# blockages within 0.1 um of the tile edges that face the engine's cells
-# changed nothing in R09g: the router kept the same two cuts at the west
-# edge of u_tile_r0c0 and counted them against the blockage.
-bus_drivers [crossing_nets]
+# The two halves of each repeated bus net take guides of their own beside
+# the tile drops' (flow/bus_guides.tcl): along the band to an M7 column,
+# down the column to the repeater's gcell row and across on M6 to the
+# repeater. Five of a gcell column's seven M7 tracks put every column
+# within 2.4 um of its net's pins on R09f's global route; on R09's, half of
+# them left 29.7 um. With the tiles' M6 in detail the seven detailed passes
+# ended with no violation on R10a, where R09f, whose bus took M7 straight
+# down, kept 9 at the west edge of u_tile_r0c0 and beside the spine.
 rename straight_drop_guides drop_guides_only
 proc straight_drop_guides {} {
     drop_guides_only
-    bus_guides 0.75
+    repeated_guides $::repeated
 }
 eco_route close

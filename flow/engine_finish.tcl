@@ -3,9 +3,9 @@
 # ---------------------------------------------------------------------------
 
 # The finish stage of flow/finish.tcl, which loads the routed database,
-# here loads the ECO stage's database instead, or the closing ECO's where
-# FINISH_FROM is close (a trial stage, runs/engine-rebuild.rst).
-set finish_from [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "eco"}]
+# here loads the closing ECO's database instead, or another stage's where
+# FINISH_FROM names it (eco: the ECO stage's, as for R09e).
+set finish_from [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "close"}]
 rename source source_file
 proc source {file} {
     uplevel 1 [list source_file $file]
@@ -70,10 +70,44 @@ proc wire_abutted_pins {} {
     puts "abutted tile pins wired: $wired"
 }
 
+# The closing ECO moves the tiles to a master read from the abstract with
+# the tile's M6 in detail (flow/bus_guides.tcl, tile_m6_detail), and the
+# first master of that name, read with the whole-M6 abstract, stays in the
+# database unused. Sign-off's macros check takes the first master of each
+# name, so a library whose masters no instance uses and that another
+# library holds by the same names is removed.
+proc drop_replaced_libs {} {
+    set db [ord::get_db]
+    set used [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set used [[$inst getMaster] getLib] 1
+    }
+    foreach lib [$db getLibs] {
+        if {[dict exists $used $lib] || ![llength [$lib getMasters]]} {
+            continue
+        }
+        set replaced 1
+        foreach master [$lib getMasters] {
+            set found 0
+            foreach other [$db getLibs] {
+                if {$other ne $lib && [$other findMaster [$master getName]] ne "NULL"} {
+                    set found 1
+                }
+            }
+            set replaced [expr {$replaced && $found}]
+        }
+        if {$replaced} {
+            puts "finish: library [$lib getName] replaced by a later one and removed"
+            odb::dbLib_destroy $lib
+        }
+    }
+}
+
 rename write_db write_db_file
 proc write_db {file} {
     if {[file tail $file] eq "final.odb"} {
         wire_abutted_pins
+        drop_replaced_libs
     }
     write_db_file $file
 }

@@ -13,7 +13,7 @@ signoff: signoff-tile signoff-engine check-reset-x check-floorplan engine-check-
 signoff-tile: $(BUILD)/gemm_tile/final.gds $(BUILD)/gemm_tile/views/gemm_tile.lef
 	signoff run signoff/gemm_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/gemm_tile
 
-signoff-engine: $(BUILD)/gemm_engine/final.gds
+signoff-engine: $(BUILD)/gemm_engine/final.gds $(BUILD)/gemm_tile/views/gemm_tile_route.lef
 	signoff run signoff/gemm_engine.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/gemm_engine
 
 # ---------------------------------------------------------------------------

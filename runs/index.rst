@@ -236,4 +236,35 @@ R09g   gemm_engine  R09f with V6 blockages at the tile edges: the same   engine-
                     route and figures, 11 violations; blockages removed
 R09h   gemm_engine  R09f with guides for the bus alone: 6 violations,    engine-bus.rst
                     final -124.3 ps SS, -43.3 ps TT; not kept
+R10a   gemm_engine  closing ECO with one BUFx12f a bus wire in the       engine-repeaters.rst
+                    spine, reached on the tiles' M6 in detail: 0
+                    detailed-route violations, final -103.8 ps SS, -13.9
+                    ps TT, hold -32.3 ps FF
+S18    gemm_engine  routing, lvs, slack, clocks, electrical and macros   engine-repeaters.rst
+                    on R10a (--only): routing and lvs pass, macros fail
+                    on the unused master, bus slew 0.41 ns
+R10b   gemm_engine  R10a with setup repair by buffers and cloning: -81.6 engine-repeaters.rst
+                    ps in its repairs; stopped
+R10c   gemm_engine  R10a with three quarters of each M6 row: stopped in  engine-repeaters.rst
+                    its second detailed pass
+R10a2  gemm_engine  R10a's finish stage again, unused tile library       engine-repeaters.rst
+                    removed: the committed layout
+S19    gemm_engine  full sign-off of R10a2: routing, drc, lvs, macros    engine-repeaters.rst
+                    and 23 more pass; slack, clocks, electrical open
+S20    gemm_engine  placement, routing, slack, power, exceptions,        engine-repeaters.rst
+                    constrained, size and bench on R10a2 with --record
+R10d   gemm_engine  two repeaters a wire, trunk guides, slew repair: 38  engine-repeaters.rst
+                    detailed-route violations, final -504.8 ps SS; not
+                    kept
+F12    flat_timing  timing part on R10a: views up to 135.7 ps from flat  engine-repeaters.rst
+                    at SS, 96.8 ps at TT, 73.8 ps at FF, fails
+S21    gemm_engine  electrical on R10d (--only): 35 pins over, the bus   engine-repeaters.rst
+                    at 0.333 ns, a hold buffer's net at 1.22 ns
+F13    flat_timing  clock part on R10a: insertion 688.9 ps at SS and     engine-repeaters.rst
+                    skew 140.8, 123.4 and 127.3 ps, fail
+A05    abutted_nets engine R10a: no unwired net, 5,572 wired pairs,      engine-repeaters.rst
+                    passes
+K10    scan_shift   engine R10a: 16 chains pass                          engine-repeaters.rst
+L01    floorplan    engine placement of R09: spine_crossings fails,      engine-repeaters.rst
+                    1,206 connections, the test_mode tree in the spine
 ====== ============ ==================================================== ===========================

@@ -134,7 +134,7 @@ model = ["tb/models/fakeram_256x128.v"]
 
 [[macro]]
 name   = "gemm_tile"
-lef    = "build/gemm_tile/views/gemm_tile.lef"
+lef    = "build/gemm_tile/views/gemm_tile_route.lef"   # the abstract with the tile's M6 in detail, which the closing ECO routes against
 gds    = "build/gemm_tile/final.gds"
 lib    = { slow = "build/gemm_tile/views/gemm_tile_SS.lib", typical = "build/gemm_tile/views/gemm_tile_TT.lib", fast = "build/gemm_tile/views/gemm_tile_FF.lib" }
 report = "build/signoff/gemm_tile/report.json"

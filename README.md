@@ -9,7 +9,7 @@ accumulators, the requantizing drain, the APB configuration port and the
 pass-through spine of the vector unit's bus. The engine performs 512 base and
 64 adapter multiply-accumulates per cycle.
 
-![Routed engine gemm_engine, run R09e](doc/images/engine_final.png) ![Placed engine gemm_engine, run E11](doc/images/engine_place.png) ![Routed tile gemm_tile, run T05](doc/images/tile_final.png)
+![Routed engine gemm_engine, run R10a](doc/images/engine_final.png) ![Placed engine gemm_engine, run E11](doc/images/engine_place.png) ![Routed tile gemm_tile, run T05](doc/images/tile_final.png)
 
 **Status: the tile is signed off, the engine is not.** The tile `gemm_tile`
 has been taken to GDS and hand-off views, and its full sign-off run S04
@@ -17,7 +17,7 @@ ended in SIGNOFF PASS; `make signoff` from a clean clone of commit 2b46b60
 rebuilt it and ended in SIGNOFF PASS again (S10), and so did its rebuild on
 a new machine from commit 3266b07 (T07, S14), with the figures of S04. The
 engine `gemm_engine` is routed, finished and streamed to GDS, and misses
-timing and routing sign-off. Its clock tree has one buffer at the clock pin
+timing sign-off. Its clock tree has one buffer at the clock pin
 and one register tree for each region that holds registers (the west
 column, the north band and the south band), fed by buffer chains of one
 length that run round the tiles, with the tree builder's branches buffered
@@ -28,33 +28,39 @@ wires at SS and FF at once, adding trims to early leaves and taking the
 tree stage's trims off late ones, repairs slew, setup by sizing and hold by
 delay buffers, and routes the design again with seven detailed passes; the
 16 tile drops take guides of their own, straight along the band on M6 and
-down M7 to each tile's clock bar. The finish stage wires the abutted tile
-pins. The latest layout, R09e, was built on a new machine from the
-committed scripts (`runs/engine-rebuild.rst`): at SS it reads setup
--113.4 ps and hold -41.1 ps, at FF setup +91.9 ps and hold -35.1 ps
-(R08e: -108.9 ps, -47.0 ps, +81.9 ps, -53.8 ps), with 44 detailed-route
-violations. Its full sign-off run S15 (`--record`) ended in SIGNOFF OPEN, every
-failure on a pending row: it passes lock, size, placement, design,
-structure, coverage, crossings, grid, bench, equiv, parasitics, corners,
-rtl, gatesim, power, macros, IR drop, exceptions, constrained, sdc,
-mutants, levels and goals (23 checks). It fails routing (48 M6 markers and
-18 shorts to the supply, where vector bus wires and three other nets jog
-on M6 inside the tiles' obstruction; no signal wire above M7), LVS (one
-short there), DRC (4 violations of M6.AUX.3 at that net, in 234 of the
-die's 1,170 windows), slack, clocks (clock-pin slew of 75.2 ps at TT at 8
-register pins; the port registers now pass) and electrical (the vector
-bus, 1.47 ns of slew).
+down M7 to each tile's clock bar. The closing ECO (`flow/engine_close.tcl`)
+repairs once more on the ECO's extracted wires, gives each of the 517 nets
+that cross the tile array (the vector bus and four wire buffers' nets) a
+BUFx12f repeater in the spine near the array's middle, reached across the
+tile edges on M6, which the tiles leave open between their own M6 shapes
+(`flow/tile_route_lef.py`, `flow/bus_guides.tcl`), and routes everything
+again. The finish stage wires the abutted tile pins. The latest layout,
+R10a (`runs/engine-repeaters.rst`), is that closing ECO on R09e's ECO
+database, which was built on a new machine from the committed scripts
+(`runs/engine-rebuild.rst`). Its detailed route ended with no violation; at
+SS it reads setup -103.8 ps and hold -7.1 ps, at TT setup -13.9 ps, at FF
+setup +25.1 ps and hold -32.3 ps (R09e: -113.4 ps, -41.1 ps at SS; +58.0 ps
+at TT; +91.9 ps, -35.1 ps at FF). Its full sign-off run S19 ended in
+SIGNOFF OPEN, every failure on a pending row: it passes routing, LVS and
+macros, which failed or were open on R09e (S15), and the 23 checks that
+R09e passed; it fails slack, clocks (port registers up to 48.0 ps from
+their mean, against 41.7 ps, and one register clock pin at 88.5 ps of slew
+at TT) and electrical (75 pins over the 320 ps slew limit at SS, against
+457 on R09e: the bus up to 0.41 ns, from 1.47 ns, and nets that the
+closing ECO's route laid longer, up to 0.56 ns); DRC finds nothing beyond
+a stock block's in the 234 windows that the deck ran. The project's own
+checks on R10a fail flat timing against the tile views (135.7 ps at SS,
+F12) and the engine clock's insertion and skew (688.9 ps, 140.8 ps at SS,
+F13), and the floorplan check fails one item on the placement of R09
+(L01).
 Open items are listed in `signoff/pending`, and runs are described in
-`runs/index.rst`, `runs/engine-rebuild.rst` and `runs/engine-bus.rst`. A
-closing ECO stage (`flow/engine_close.tcl`) that repairs once more on the
-ECO's extracted wires and routes again is a trial stage, outside
-`make engine-gds`; its runs on R09e are R09c, R09f and R09g. With guides of
-their own for the 517 nets that cross the tile array (`flow/bus_guides.tcl`)
-no bus wire is left among the routing markers (9 on R09f, S17) and the
-bus's slew falls to 0.75 ns, still over 320 ps; but after its route setup
-reads -127.3 ps at SS and -40.1 ps at TT and one port register is over the
-skew limit, so the finish stage still starts from the ECO's database. The
-pictures show the routed engine R09e, the placement
+`runs/index.rst`, `runs/engine-rebuild.rst`, `runs/engine-bus.rst` and
+`runs/engine-repeaters.rst`. R10d, a closing ECO with two repeaters a bus
+wire, straight guides for the clock trunk in the spine and a slew repair,
+is a trial on branch `r10d`: the bus read 0.333 ns at worst, but 38
+detailed-route violations were left where both stages' rows were filled
+to three quarters, and setup fell to -504.8 ps at SS. The
+pictures show the routed engine R10a, the placement
 density of E11 with the 16 tiles, the spine, the west macro column and the
 south band of accumulators, and the routed tile.
 
@@ -68,17 +74,17 @@ measured figure and the run that gave it. A dash means not yet measured.
 
 | Target | Specification | gemm_tile | gemm_engine |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833.3 ps, setup slack >= 0 | +8.0 ps (S04, S14) | -32.9 ps at placement (E15); -102.8 ps after the clock tree (C15); -116.2 ps extracted after routing (R09); -113.4 ps after the ECO (R09e, S15); R08e: -108.7 ps (S12) |
-| Hold at FF | slack >= 0 with 8 ps uncertainty | +6.4 ps (S04, S14) | -5.5 ps after the clock tree (C15); -35.1 ps at FF, -15.8 ps at TT and -41.1 ps at SS after the ECO (R09e, S15); R08e: -53.8 ps at FF (S12) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833.3 ps, setup slack >= 0 | +8.0 ps (S04, S14) | -32.9 ps at placement (E15); -102.8 ps after the clock tree (C15); -116.2 ps extracted after routing (R09); -113.4 ps after the ECO (R09e, S15); -103.8 ps at SS and -14.9 ps at TT after the closing ECO (R10a, S19) |
+| Hold at FF | slack >= 0 with 8 ps uncertainty | +6.4 ps (S04, S14) | -5.5 ps after the clock tree (C15); -35.1 ps at FF, -15.8 ps at TT and -41.1 ps at SS after the ECO (R09e, S15); -33.1 ps at FF, -11.2 ps at TT and -7.1 ps at SS after the closing ECO (R10a, S19) |
 | Throughput | >= 0.99 token rows per cycle | 1.0 in the engine bench (S04) | 1.0 (engine bench, M03) |
-| Clock insertion | <= 350 ps tile, <= 595 ps engine | 187 ps at SS (S02); 212.8 ps at SS inside the engine R09e (F11) | 504.1 to 677.7 ps at SS, up to 515.7 ps at TT and 448.2 ps at FF on R09e (F11) |
-| Clock skew | <= 80 ps tile, <= 100 ps engine | 17.9 ps (S02); 16.4 ps at SS inside the engine R09e (F11) | 94.8 ps at SS, 60.0 ps at TT, 73.6 ps at FF on R09e (F11) |
-| Static IR drop | 1.0% tile, 2.0% engine | 0.15% (S02) | 1.32% VDD, 1.23% VSS on R09e (S15) |
-| SLVT share | <= 28% of cells | 12.2% (T05) | 16.1% (R09e) |
-| Outline | tile near square at 60%, engine rectangle with channels <= 10 um | 63.9 x 69.1 um, 62.5% placed (T02), 69.3% routed (T05) | 297.2 x 384.8 um, spine 8.64 um (E11, E13), 75.5% (R09e) |
-| Tile Liberty against flat timing | within 10 ps at SS, TT, FF | up to 135.9 ps apart on the engine R09e (F10) | up to 135.9 ps (SS), 108.1 ps (TT) and 82.7 ps (FF) apart on R09e (F10) |
-| Layers | tile M1-M6, engine M1-M7, M8-M9 power | routing check passes (S04, S14) | no signal wire above M7 (S15); R08e: 25 nets on M8 (S12) |
-| DRC and LVS | no error beyond a stock block's | 0 and pass (S04, S14) | 44 detailed-route violations (R09e), 10 on R08e; 48 M6 markers and 18 V6 shorts in routing, one short in LVS and 4 deck violations of one rule (M6.AUX.3) beyond a stock block's in 234 windows (S15); R08e: 14 markers, one short, 2 of M8.L.1 (S12) |
+| Clock insertion | <= 350 ps tile, <= 595 ps engine | 187 ps at SS (S02); 212.8 ps at SS inside the engine R10a (F13) | 472.1 to 688.9 ps at SS, up to 550.8 ps at TT and 488.8 ps at FF on R10a (F13); R09e: up to 677.7 ps at SS (F11) |
+| Clock skew | <= 80 ps tile, <= 100 ps engine | 17.9 ps (S02); 16.4 ps at SS inside the engine R10a (F13) | 140.8 ps at SS, 123.4 ps at TT, 127.3 ps at FF on R10a (F13), over the limit; R09e: 94.8, 60.0 and 73.6 ps (F11) |
+| Static IR drop | 1.0% tile, 2.0% engine | 0.15% (S02) | 1.32% VDD, 1.23% VSS on R10a (S19) |
+| SLVT share | <= 28% of cells | 12.2% (T05) | 16.2% (R10a) |
+| Outline | tile near square at 60%, engine rectangle with channels <= 10 um | 63.9 x 69.1 um, 62.5% placed (T02), 69.3% routed (T05) | 297.2 x 384.8 um, spine 8.64 um (E11, E13), 75.8% (R10a) |
+| Tile Liberty against flat timing | within 10 ps at SS, TT, FF | up to 135.7 ps apart on the engine R10a (F12) | up to 135.7 ps (SS), 96.8 ps (TT) and 73.8 ps (FF) apart on R10a (F12) |
+| Layers | tile M1-M6, engine M1-M7, M8-M9 power | routing check passes (S04, S14) | routing check passes, no signal wire above M7 (R10a, S19) |
+| DRC and LVS | no error beyond a stock block's | 0 and pass (S04, S14) | no detailed-route violation, routing and LVS pass, no deck violation beyond a stock block's in 234 of 1,170 windows (R10a, S19); R09e: 48 M6 markers, one short, 4 of M6.AUX.3 (S15) |
 | Cells | about 27,000 per tile, 18,000 at the top | 17,161 synthesized (T02) | 34,681 synthesized (E06) |
 
 The tile synthesizes to fewer cells than planned at the largest accepted
@@ -114,11 +120,11 @@ of them a straight segment between the pin centres, and the check passes
 | Check | Script | State |
 |---|---|---|
 | Four-state reset simulation (Icarus): no control output unknown after reset | `scripts/reset_x.sh` | passes on a7cbe71; fails as it must on `tests/cases/reset_x_bad.patch` |
-| Floorplan, pins, twins, channels, macro orientation, layers, scan chains | `scripts/check_floorplan.tcl` | passes on the tile (T02) and the engine (E03); fails as it must on `tests/cases/check_floorplan_bad.tcl` |
-| Scan shift simulation through every chain, lockup latches included | `scripts/scan_shift.sh` | passes on the routed tile (4 chains) and the routed engine R09e with seven lockups (16 chains, K09); fails as it must on `tests/cases/scan_shift_bad.tcl` and on `tests/cases/scan_shift_lockup_bad.tcl` (K06) |
-| Every signal net wired, the nets between abutted tile pins included | `scripts/abutted_nets.tcl` | passes on R09e: no unwired signal net, 5,572 wired abutted tile pin pairs (A04); fails as it must on `tests/cases/abutted_nets_bad.tcl` (A04) |
-| Flat timing of the assembled array against the tile's Liberty | `scripts/flat_timing.sh` | fails: the views lie up to 135.9 ps from flat timing on the routed engine R09e (F10), 133.2 ps on R08e (F09); fails as it must on `tests/cases/flat_timing_bad.awk` |
-| Clock insertion and skew of both levels | `scripts/clock_report.tcl` through `scripts/flat_timing.sh` | tile alone passes (212.8 ps, 16.4 ps at SS); on R09e (F11) the engine fails insertion at SS (677.7 ps over 595 ps) and passes skew at every corner (94.8, 60.0 and 73.6 ps) and insertion at TT and FF; fails as it must on `tests/cases/clock_report_bad.awk` |
+| Floorplan, pins, twins, channels, macro orientation, layers, scan chains | `scripts/check_floorplan.tcl` | passes on the tile (T02); on the engine's placement from R09 (L01) it fails one item, spine_crossings: 1,206 connections against 4 x 173 tile signals and 513 bus wires, one more, the test_mode port's buffer tree, which placement's repair put in the spine (E03 passed); fails as it must on `tests/cases/check_floorplan_bad.tcl` |
+| Scan shift simulation through every chain, lockup latches included | `scripts/scan_shift.sh` | passes on the routed tile (4 chains) and the routed engine R10a (16 chains, K10), as on R09e (K09); fails as it must on `tests/cases/scan_shift_bad.tcl` and on `tests/cases/scan_shift_lockup_bad.tcl` (K06) |
+| Every signal net wired, the nets between abutted tile pins included | `scripts/abutted_nets.tcl` | passes on R10a: no unwired signal net, 5,572 wired abutted tile pin pairs (A05); fails as it must on `tests/cases/abutted_nets_bad.tcl` (A04) |
+| Flat timing of the assembled array against the tile's Liberty | `scripts/flat_timing.sh` | fails: the views lie up to 135.7 ps from flat timing on the routed engine R10a (F12), 135.9 ps on R09e (F10); fails as it must on `tests/cases/flat_timing_bad.awk` |
+| Clock insertion and skew of both levels | `scripts/clock_report.tcl` through `scripts/flat_timing.sh` | tile alone passes (212.8 ps, 16.4 ps at SS); on R10a (F13) the engine fails insertion at SS (688.9 ps over 595 ps) and skew at every corner (140.8, 123.4 and 127.3 ps over 100 ps), where R09e (F11) passed skew; fails as it must on `tests/cases/clock_report_bad.awk` |
 
 ## Repository
 
@@ -155,4 +161,4 @@ checkout:
 | `make engine-place`  | the engine through detailed placement                         |
 | `make -k signoff`    | every level to GDS, the full sign-off and the own checks      |
 | `make views`         | the hand-off views of both levels                             |
-| `make engine-close`  | the closing ECO trial on the engine's ECO database (not part of `make signoff`) |
+| `make engine-close`  | the closing ECO on the engine's ECO database: repairs, bus repeaters, the last route |
