@@ -462,7 +462,8 @@ leaf of the registers on port paths that lies more than 25 ps from their
 mean at SS or FF by one buffer stage at a time, gives a BUFx16f to leaf
 buffers whose registers see more than 65 ps of clock slew at SS, repairs
 hold and setup once more, puts delay cells in front of the register pins
-that the hold repair leaves short where their setup slack has room, and
+that the hold repair leaves short where their setup slack has room, gives
+each wire that crosses the array a repeater in the spine (section 6), and
 routes the design again. The tiles'
 and SRAMs' clock pins hang straight from their branch buffers: the tree
 stage's leaf-slew splits leave them out, since a split buffer for a tile
