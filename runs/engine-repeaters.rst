@@ -102,15 +102,16 @@ which removes the unused library; its figures are R10a's. S19 ran
 paths pointed at its folder, in about 90 minutes. Its checks read:
 
 * routing, lvs and drc: nothing fails (the deck on 234 of the die's 1,170
-  windows); the three pending rows had nothing left to hold and are
-  removed;
-* macros, and the 23 checks that R09e passed (S15): pass;
+  windows); the three pending rows had nothing left to hold, which the
+  tool counts as a failure, and are removed;
+* the 23 checks that R09e passed (S15), macros among them: pass;
 * slack, clocks and electrical: open, with the figures of section 2 and
   ``signoff/pending``; port skew reads up to 48.0 ps at SS (61 of 2,527
   port registers), 43.8 ps at TT (30) and 48.0 ps at FF (326), and one
   register clock pin 88.5 ps of slew at TT;
 * record: the cell area moved from 7,640.6 to 7,957.6 um2 by the 517
-  repeaters, so S20 ran ``--only
+  repeaters. The run's verdict was SIGNOFF FAIL on these four items.
+  S20 ran ``--only
   placement,routing,slack,power,exceptions,constrained,size,bench
   --record`` on the same files in ``build/gemm_engine`` and wrote
   ``runs/signoff.csv``.

@@ -249,8 +249,9 @@ R10c   gemm_engine  R10a with three quarters of each M6 row: stopped in  engine-
                     its second detailed pass
 R10a2  gemm_engine  R10a's finish stage again, unused tile library       engine-repeaters.rst
                     removed: the committed layout
-S19    gemm_engine  full sign-off of R10a2: routing, drc, lvs, macros    engine-repeaters.rst
-                    and 23 more pass; slack, clocks, electrical open
+S19    gemm_engine  full sign-off of R10a2: FAIL on three emptied        engine-repeaters.rst
+                    pending rows (routing, drc, lvs) and the record;
+                    23 checks pass; slack, clocks, electrical open
 S20    gemm_engine  placement, routing, slack, power, exceptions,        engine-repeaters.rst
                     constrained, size and bench on R10a2 with --record
 R10d   gemm_engine  two repeaters a wire, trunk guides, slew repair: 38  engine-repeaters.rst

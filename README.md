@@ -41,14 +41,18 @@ database, which was built on a new machine from the committed scripts
 SS it reads setup -103.8 ps and hold -7.1 ps, at TT setup -13.9 ps, at FF
 setup +25.1 ps and hold -32.3 ps (R09e: -113.4 ps, -41.1 ps at SS; +58.0 ps
 at TT; +91.9 ps, -35.1 ps at FF). Its full sign-off run S19 ended in
-SIGNOFF OPEN, every failure on a pending row: it passes routing, LVS and
-macros, which failed or were open on R09e (S15), and the 23 checks that
-R09e passed; it fails slack, clocks (port registers up to 48.0 ps from
+SIGNOFF FAIL only on the project's own records: the pending rows for
+routing, DRC and LVS had nothing left to hold, and the recorded cell area
+was R09e's. Those rows are removed and S20 recorded the figures. Routing,
+DRC and LVS pass, where R09e failed them (S15), and so do the 23 checks
+that R09e passed, macros with the tile's detailed abstract among them; the
+checks that fail are slack, clocks (port registers up to 48.0 ps from
 their mean, against 41.7 ps, and one register clock pin at 88.5 ps of slew
 at TT) and electrical (75 pins over the 320 ps slew limit at SS, against
 457 on R09e: the bus up to 0.41 ns, from 1.47 ns, and nets that the
-closing ECO's route laid longer, up to 0.56 ns); DRC finds nothing beyond
-a stock block's in the 234 windows that the deck ran. The project's own
+closing ECO's route laid longer, up to 0.56 ns), each on a pending row.
+DRC finds nothing beyond a stock block's in the 234 windows that the deck
+ran. The project's own
 checks on R10a fail flat timing against the tile views (135.7 ps at SS,
 F12) and the engine clock's insertion and skew (688.9 ps, 140.8 ps at SS,
 F13), and the floorplan check fails one item on the placement of R09
