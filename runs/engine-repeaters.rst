@@ -140,7 +140,10 @@ SS, at an accumulator's sums (``g_acc[11]``), -143.0 ps at TT and
 35 pins over the slew limit at SS: the bus at 0.333 ns at worst
 (``bus_repeater_991/A``, two pins over), ``col_wt_hops`` at 0.474 ns, and
 a net behind ``hold30993`` at 1.22 ns with 50.3 fF on a hold buffer's
-output, on the accumulator's failing paths. The change is not kept.
+output, on the accumulator's failing paths. Read from R10d's DEF, that net
+(``net30997``, from ``g_acc[11]``'s read data to two gates 18 um away) runs
+260 um, 121.5 um of it on M4 and 120.2 um on M6, west along the south
+band to x = 89.5 um and back. The change is not kept.
 
 6 The project's own checks on R10a
 ==================================
@@ -180,8 +183,8 @@ pass for the first time on the engine (S19). One repeater a wire took the
 bus from 1.47 to 0.41 ns; the wires whose repeater stood far from the
 middle are still over 320 ps. Two repeaters a wire (R10d) read 0.333 ns,
 but filling both stages' rows to three quarters left M6 shorts at the
-tiles' supply straps, and the accumulator's sums lost 400 ps there, for a
-cause not yet read. Next: two repeaters a wire at half of each row, rows
-that hold a strap pair left out, the bus nets alone, and the trunk guides
-of R10d; then port skew and the engine clock's skew, which the closing
-ECO's route moved (S19, F13).
+tiles' supply straps, and the accumulator's sums lost 400 ps on a read
+data net that the route sent 260 um round the south band. Next: two
+repeaters a wire at half of each row, rows that hold a strap pair left
+out, the bus nets alone, and the trunk guides of R10d; then port skew and
+the engine clock's skew, which the closing ECO's route moved (S19, F13).
