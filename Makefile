@@ -59,7 +59,7 @@ gemm_engine_ROUTE  := engine_route
 gemm_engine_ROUTE_SOURCED := flow/route.tcl flow/clock_leaves.tcl
 gemm_tile_FINISH_FROM   := route
 gemm_tile_FINISH        := finish
-gemm_engine_FINISH_FROM := close
+gemm_engine_FINISH_FROM := fix
 gemm_engine_FINISH      := engine_finish
 gemm_engine_FINISH_SOURCED := flow/finish.tcl
 
@@ -172,11 +172,20 @@ $(BUILD)/gemm_engine/eco.odb: $(BUILD)/gemm_engine/eco.inputs
 # bus in the spine across the tiles' M6 and routes the engine again; the
 # finish stage starts from its database.
 $(BUILD)/gemm_engine/close.inputs: $(BUILD)/gemm_engine/eco.odb FORCE
-	@scripts/stamp.sh $@ $< $(call setup_files,gemm_engine) flow/engine_close.tcl flow/eco.tcl flow/clock_leaves.tcl flow/bus_guides.tcl flow/spef_pins.py \
+	@scripts/stamp.sh $@ $< $(call setup_files,gemm_engine) flow/engine_close.tcl flow/eco.tcl flow/clock_leaves.tcl flow/close_repairs.tcl flow/bus_guides.tcl flow/spef_pins.py \
 	    $(BUILD)/gemm_tile/views/gemm_tile_route.lef
 
 $(BUILD)/gemm_engine/close.odb: $(BUILD)/gemm_engine/close.inputs
 	$(call run_openroad,gemm_engine,engine_close)
+
+# The fix stage repairs on the closing ECO's extracted wires and lays the
+# wires again on the kept guides; the finish stage starts from its
+# database.
+$(BUILD)/gemm_engine/fix.inputs: $(BUILD)/gemm_engine/close.odb FORCE
+	@scripts/stamp.sh $@ $< $(call setup_files,gemm_engine) flow/engine_fix.tcl flow/eco.tcl flow/clock_leaves.tcl flow/close_repairs.tcl flow/bus_guides.tcl
+
+$(BUILD)/gemm_engine/fix.odb: $(BUILD)/gemm_engine/fix.inputs
+	$(call run_openroad,gemm_engine,engine_fix)
 
 # ---------------------------------------------------------------------------
 # Stage targets
@@ -185,7 +194,7 @@ $(BUILD)/gemm_engine/close.odb: $(BUILD)/gemm_engine/close.inputs
 .PHONY: tile-synth tile-floorplan tile-pdn tile-global_place tile-place tile-views
 .PHONY: tile-cts tile-route tile-final tile-gds views
 .PHONY: engine-synth engine-floorplan engine-pdn engine-global_place engine-place
-.PHONY: engine-cts engine-route engine-eco engine-close engine-final engine-gds
+.PHONY: engine-cts engine-route engine-eco engine-close engine-fix engine-final engine-gds
 
 tile-synth:          $(BUILD)/gemm_tile/synth.v
 tile-floorplan:      $(BUILD)/gemm_tile/floorplan.odb
@@ -208,6 +217,7 @@ engine-cts:          $(BUILD)/gemm_engine/cts.odb
 engine-route:        $(BUILD)/gemm_engine/route.odb
 engine-eco:          $(BUILD)/gemm_engine/eco.odb
 engine-close:        $(BUILD)/gemm_engine/close.odb
+engine-fix:          $(BUILD)/gemm_engine/fix.odb
 engine-final:        $(BUILD)/gemm_engine/final.odb $(BUILD)/gemm_engine/final.png
 engine-gds:          $(BUILD)/gemm_engine/final.gds
 

@@ -441,9 +441,12 @@ with a buffer of its own. Each buffer is delayed so that its SRAM leads the
 registers' arrival. An accumulator's SRAM leads by 200 ps, since its read
 is followed by a 32-bit add that takes about 650 ps at SS as mapped. The
 other SRAMs feed registers straight from the read and lead by 50 ps, which
-covers most of the 55 ps of hold at their inputs. The writes, which come
-straight from registers, have several hundred picoseconds to spare. The
-macro's clock pin accepts at most 227 ps of slew.
+covers most of the 55 ps of hold at their inputs. The writes were
+planned with several hundred picoseconds to spare, but on the routed
+engine the feeder SRAMs' write data, behind the fan-out of the loader's
+read pointer, missed setup by up to 103.8 ps (R10a), while their reads
+had over 470 ps to spare; the fix stage below delays their write clocks.
+The macro's clock pin accepts at most 227 ps of slew.
 
 The tree stage balances these leaves on the placement's estimate of the
 clock wires, and routing moves them apart again. An ECO stage on the routed
@@ -464,8 +467,16 @@ buffers whose registers see more than 65 ps of clock slew at SS, repairs
 hold and setup once more, puts delay cells in front of the register pins
 that the hold repair leaves short where their setup slack has room, gives
 each wire that crosses the array a repeater in the spine (section 6), and
-routes the design again. The tiles'
-and SRAMs' clock pins hang straight from their branch buffers: the tree
+routes the design again. A fix stage then reads the closing stage's wires
+extracted and repairs slew and capacitance on every net but the bus,
+leaving to its route a net whose loads miss setup and read under 400 ps
+of slew; gives a BUFx16f to leaf buffers over 65 ps; and delays the
+write clock of each SRAM whose write inputs miss setup by trims ahead of
+a copy of its clock buffer that drives the write clock pin alone, as far
+as the hold of its write inputs allows, while the read clock keeps its
+buffer. It gives the clock nets that run straight up the spine straight
+guides on M5 and lays every wire again on the kept global route. The
+tiles' and SRAMs' clock pins hang straight from their branch buffers: the tree
 stage's leaf-slew splits leave them out, since a split buffer for a tile
 pin can only stand beside the tile.
 

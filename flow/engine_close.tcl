@@ -17,6 +17,7 @@
 
 source flow/eco.tcl
 source flow/clock_leaves.tcl
+source flow/close_repairs.tcl
 source flow/bus_guides.tcl
 set dropped_nets {}
 eco_load eco
@@ -37,20 +38,7 @@ tile_m6_detail $tile_views/gemm_tile_route.lef
 # three of the loader's entry0 registers read 78.0 ps (S12). A leaf buffer
 # whose registers see more than 65 ps at SS here is swapped for a BUFx16f
 # of its own threshold voltage. The tile drops take their guides instead.
-set upsized [dict create]
-foreach pin [all_registers -clock clk -clock_pins] {
-    if {[get_property $pin slew_max] <= 65.0 || [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
-        continue
-    }
-    set driver [sta::sta_to_db_inst [get_cells -of_objects \
-        [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]]
-    if {[regexp {^BUFx\d+f?_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> vt]} {
-        set strong [$db findMaster BUFx16f_ASAP7_75t_$vt]
-        if {$strong ne "NULL" && $strong ne [$driver getMaster]} {
-            dict set upsized [$driver getName] [list $driver $strong]
-        }
-    }
-}
+set upsized [slow_leaf_upsizes 65.0]
 # A leaf whose slowest register pin reads over 72 ps at SS, about 60 ps
 # at TT, is split as well: the loader's adp leaves span 65 um of the west
 # column with 31 registers, and their pins read up to 75.2 ps at TT on
@@ -125,168 +113,9 @@ puts "close: [dict size $upsized] clock leaf buffers with slow register pins swa
 # ---------------------------------------------------------------------------
 
 # Sign-off holds the registers on port paths within 5% of the period of
-# their mean at every corner (41.7 ps), and the port budgets count from
-# the register nearest the mean of all registers. On R08e the feeder's
-# act_stage1 registers lay up to 65 ps before the port registers' mean at
-# SS and the loader's entry1 registers up to 46 ps after it at FF, where
-# the port paths also missed hold. The registers on port paths are found
-# by walking the netlist from the ports through logic, in both directions.
-# The clocks, the APB port on pclk, the scan and test inputs, which
-# sign-off holds at 0, and the resets, which reach the registers only
-# through the synchronizers, start no port path on clk.
-set untimed_ports {clk pclk apb_* presetn rst_n scan_en test_mode scan_in* scan_out*}
-proc port_registers {} {
-    set block [ord::get_db_block]
-    set registers [dict create]
-    foreach direction {INPUT OUTPUT} {
-        set nets {}
-        foreach bterm [$block getBTerms] {
-            if {[$bterm getIoType] ne $direction || [$bterm getNet] eq "NULL"} {
-                continue
-            }
-            set timed 1
-            foreach pattern $::untimed_ports {
-                if {[string match $pattern [$bterm getName]]} {
-                    set timed 0
-                }
-            }
-            if {$timed} {
-                lappend nets [$bterm getNet]
-            }
-        }
-        set seen [dict create]
-        for {set depth 0} {$depth < 40 && [llength $nets]} {incr depth} {
-            set next {}
-            foreach net $nets {
-                if {[dict exists $seen [$net getName]]} {
-                    continue
-                }
-                dict set seen [$net getName] 1
-                foreach iterm [$net getITerms] {
-                    if {$direction eq "INPUT" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
-                        continue
-                    }
-                    set inst [$iterm getInst]
-                    set master [$inst getMaster]
-                    if {[$master isBlock] || [string match fake* [$master getName]]} {
-                        continue
-                    }
-                    if {[$master isSequential]} {
-                        dict set registers [$inst getName] 1
-                        continue
-                    }
-                    foreach other [$inst getITerms] {
-                        set onward [expr {$direction eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal]}]
-                        if {$onward && [$other getNet] ne "NULL"} {
-                            lappend next [$other getNet]
-                        }
-                    }
-                }
-            }
-            set nets $next
-        }
-    }
-    return $registers
-}
-
-# Each port register's clock arrival at SS (latest) and FF (earliest),
-# grouped by the driver of its clock net
-proc port_leaves {registers} {
-    set leaves [dict create]
-    foreach pin [all_registers -clock clk -clock_pins] {
-        set cell [get_cells -of_objects $pin]
-        set inst [sta::sta_to_db_inst $cell]
-        if {![dict exists $registers [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-        dict lappend leaves [sta::sta_to_db_inst [get_cells -of_objects $driver]] \
-            [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
-    }
-    return $leaves
-}
-
-proc mean {values} {
-    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-set port_regs [port_registers]
-set leaves [port_leaves $port_regs]
-set all_ss {}
-set all_ff {}
-dict for {driver arrivals} $leaves {
-    foreach pair $arrivals {
-        lappend all_ss [lindex $pair 0]
-        lappend all_ff [lindex $pair 1]
-    }
-}
-set port_mean    [mean $all_ss]
-set port_mean_ff [mean $all_ff]
-puts [format "close: %d port registers on %d leaves, mean %.1f ps at SS (%.1f to %.1f), %.1f ps at FF (%.1f to %.1f)" \
-    [llength $all_ss] [dict size $leaves] $port_mean [tcl::mathfunc::min {*}$all_ss] [tcl::mathfunc::max {*}$all_ss] \
-    $port_mean_ff [tcl::mathfunc::min {*}$all_ff] [tcl::mathfunc::max {*}$all_ff]]
-
-# A leaf whose port registers reach beyond the tolerance of the mean at
-# either corner moves by whole stages. An early leaf gets a buffer of its
-# driver's master between the driver and its loads, about a trim's delay
-# (16.5 ps at SS, 8.5 ps at FF), so that the net ahead of the driver and
-# its wire stay as they are; a late leaf loses the trim nearest its driver,
-# whose input is the short net from the trim before it. The count is the
-# one that leaves the worst register's larger miss smallest.
-set stage_delay    16.5
-set stage_delay_ff 8.5
-set tolerance      25.0
-set split_count 0
-set untrim_count 0
-proc worst_miss {arrivals shift shift_ff} {
-    global port_mean port_mean_ff
-    set worst 0
-    foreach pair $arrivals {
-        lassign $pair late early
-        set worst [expr {max($worst, abs($late + $shift - $port_mean), abs($early + $shift_ff - $port_mean_ff))}]
-    }
-    return $worst
-}
-dict for {driver arrivals} $leaves {
-    set miss [worst_miss $arrivals 0 0]
-    if {$miss <= $tolerance} {
-        continue
-    }
-    set best 0
-    set chain [trim_chain $driver]
-    set removable [expr {max(0, [llength $chain] - 1)}]
-    for {set n -$removable} {$n <= 3} {incr n} {
-        set trial [worst_miss $arrivals [expr {$n * $stage_delay}] [expr {$n * $stage_delay_ff}]]
-        if {$trial < $miss - 2.0} {
-            set miss $trial
-            set best $n
-        }
-    }
-    if {$best < 0} {
-        remove_trims $chain [expr {-$best}]
-        incr untrim_count [expr {-$best}]
-    }
-    set master [expr {[string match BUF* [[$driver getMaster] getName]] ? [$driver getMaster] : [$db findMaster BUFx12f_ASAP7_75t_L]}]
-    lassign [$driver getLocation] x y
-    for {set n 0} {$n < $best} {incr n} {
-        set output [[$driver findITerm Y] getNet]
-        set buffer [odb::dbInst_create $block $master close_clock_split_$split_count]
-        set net [odb::dbNet_create $block close_clock_split_${split_count}_net]
-        $net setSigType CLOCK
-        foreach iterm [$output getITerms] {
-            if {[$iterm isInputSignal]} {
-                $iterm disconnect
-                $iterm connect $net
-            }
-        }
-        [$buffer findITerm A] connect $output
-        [$buffer findITerm Y] connect $net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        incr split_count
-    }
-}
-puts "close: $split_count split buffers after port leaf drivers, $untrim_count trims taken off"
+# their mean at every corner (41.7 ps); the leaves are moved to the mean
+# by whole stages (flow/clock_leaves.tcl).
+balance_port_leaves close 25.0
 
 # ---------------------------------------------------------------------------
 # Bus repeaters
@@ -347,53 +176,10 @@ eco_report setup
 catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 1}
 eco_report hold
 
-# The hold repair stops with RSZ-0064 and leaves endpoints behind: on E14c
-# the loader's entry1 registers behind the wl_tdata ports kept -67.3 ps at
-# FF while their setup at SS had over 150 ps to spare. Each register pin
-# still short of hold gets a delay cell in front of it, one round at a
-# time: for a miss over 20 ps the largest whose delay at SS (HB4xp67
-# 67 ps, HB2xp67 36 ps, HB1xp67 22 ps at the lightest load) leaves 30 ps
-# of its setup slack, and for a smaller miss an HB1xp67.
-# Output ports and macro pins are left to the repair above.
-proc hold_leftovers {rounds} {
-    set total 0
-    for {set round 1} {$round <= $rounds} {incr round} {
-        set inserted 0
-        foreach pin [all_registers -data_pins] {
-            set hold [get_property $pin slack_min]
-            if {$hold eq "" || $hold >= 0.0} {
-                continue
-            }
-            set setup [get_property $pin slack_max]
-            set cell ""
-            set sizes [expr {$hold < -20.0 ? {HB4xp67 110.0 HB2xp67 70.0 HB1xp67 55.0} : {HB1xp67 55.0}}]
-            foreach {name room} $sizes {
-                if {$setup >= $room} {
-                    set cell ${name}_ASAP7_75t_R
-                    break
-                }
-            }
-            if {$cell eq ""} {
-                continue
-            }
-            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-            lassign [$inst getLocation] x y
-            set name close_hold_$::hold_cells
-            insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${name}_net \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-            incr ::hold_cells
-            incr inserted
-        }
-        eco_report "hold round $round"
-        incr total $inserted
-        if {!$inserted} {
-            break
-        }
-    }
-    puts "close: $total delay cells in front of register pins short of hold"
-}
+# Delay cells in front of the register pins that the hold repair leaves
+# short (flow/eco.tcl).
 set hold_cells 0
-hold_leftovers 4
+hold_leftovers 4 close_hold
 set_dont_use [get_lib_cells HB*]
 eco_report hold
 

@@ -3,9 +3,10 @@
 # ---------------------------------------------------------------------------
 
 # The finish stage of flow/finish.tcl, which loads the routed database,
-# here loads the closing ECO's database instead, or another stage's where
-# FINISH_FROM names it (eco: the ECO stage's, as for R09e).
-set finish_from [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "close"}]
+# here loads the fix stage's database instead, or another stage's where
+# FINISH_FROM names it (close: the closing ECO's, as for R10a; eco: the
+# ECO stage's, as for R09e).
+set finish_from [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "fix"}]
 rename source source_file
 proc source {file} {
     uplevel 1 [list source_file $file]

@@ -268,4 +268,23 @@ A05    abutted_nets engine R10a: no unwired net, 5,572 wired pairs,      engine-
 K10    scan_shift   engine R10a: 16 chains pass                          engine-repeaters.rst
 L01    floorplan    engine placement of R09: spine_crossings fails,      engine-repeaters.rst
                     1,206 connections, the test_mode tree in the spine
+R10e   gemm_engine  closing ECO with an M7 spacing rule on the bus:      engine-fix.rst
+                    GRT-0229 in the global route; stopped
+R11a   gemm_engine  fix stage on R10a keeping untouched wires: 1,967,850 engine-fix.rst
+                    violations at 80% of the first detailed pass;
+                    stopped
+R11b   gemm_engine  fix stage with port balance, setup and hold repair   engine-fix.rst
+                    and the bus spacing rule: stopped in its first
+                    detailed pass
+R11c   gemm_engine  fix stage with port balance, setup and hold repair:  engine-fix.rst
+                    final -120.1 ps SS, hold -28.6 ps SS, -9.6 ps FF;
+                    not kept
+R11d   gemm_engine  fix stage with the repairs alone: final -129.8 ps SS engine-fix.rst
+                    at tok_slot[1], TNS -3,965.7 ps, 0 violations
+S22    gemm_engine  routing, lvs, slack, clocks, electrical and macros   engine-fix.rst
+                    on R11d (--only): 61 slew pins (60 bus), port skew
+                    at SS passes
+R11e   gemm_engine  R11d with nets short of setup left out of the slew   engine-fix.rst
+                    repair: final -82.3 ps SS, +12.0 ps TT, +67.9 ps FF,
+                    hold -29.0 ps FF; the committed layout
 ====== ============ ==================================================== ===========================
