@@ -114,10 +114,8 @@ eco_report clock
 # registers and each accumulator SRAM 200 ps (flow/engine_clock_tree.tcl).
 # Routed, the feeder SRAMs' clock pins read 135 ps ahead of the loader's
 # read_pointer register at SS, and their write inputs missed setup by up
-# to 103.8 ps while their read outputs had 470 to 522 ps to spare; the
-# accumulators' read data runs through the adder straight back to their
-# own write data, and that loop missed by up to 77.2 ps, while their
-# write inputs had 171 ps of hold at FF (R10a, S19's parasitics).
+# to 103.8 ps while their read outputs had 470 to 522 ps to spare (R10a,
+# S19's parasitics).
 #
 # An SRAM whose write inputs miss setup therefore takes its write clock
 # later by trims (BUFx4f, about 16.5 ps at SS and 8.5 ps at FF each), as

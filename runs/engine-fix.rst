@@ -33,21 +33,9 @@ functional mode:
   ``read_pointer`` register. The worst path also ran through a BUFx3
   driving 49.9 fF, whose load read 0.544 ns of slew (``place15077/A``)
   and took 268 ps.
-* The accumulators' read data runs through the adder back to the same
-  SRAM's write data, and that loop missed by up to 77.2 ps
-  (``g_acc[1]``), with 171 ps of hold at FF on the write inputs of
-  ``g_acc[15]``.
-
-2 Bus spacing rule in the closing ECO (R10e, stopped)
-=====================================================
-
-R10e (branch ``r10e``) gave both halves of each repeated bus net a
-non-default rule with 96 nm of M7 spacing, three wire widths, so that the
-next track on either side stays free, and three nets to a gcell column.
-The global router stopped with GRT-0229 (vertical edge usage 3,438 over
-its limit of 3,400 at gcell 284, 256), since the rule was set before the
-global route, which routes the bus before its own guides replace the
-route. The rule was then tried in the fix stage instead (R11b).
+* The accumulators' read data through the 32-bit adder to their sum
+  registers missed by up to 77.2 ps (``g_acc[1]``), while the write of
+  ``g_acc[1]``'s sum back into its SRAM had 374.7 ps to spare.
 
 3 The fix stage
 ===============
@@ -207,10 +195,68 @@ FF     +67.9     0         -29.0     -4,051.3  233.9     418.8
 
 with 224 finish markers, 75.8% utilization and 16.2% SLVT (R10a: SS
 -103.8 ps, TT -13.9 ps, FF +25.1 ps; hold -32.3 ps at FF). Setup at SS is
-now limited by the accumulators' read-add loop (``g_acc[1]``, -82.3 ps),
+now limited by the accumulators' read data through the adder to their
+sums (``g_acc[1]``, -82.3 ps),
 ``job_end`` (-81.0 ps) and the loader's entries; the feeder's write side
 and ``tok_slot[1]`` are off the list. Its folder was copied into
 ``build/gemm_engine`` with new stamps (the closing ECO's database is
 R10a's; its script has since had its shared repairs moved to
 ``flow/close_repairs.tcl`` and was not run again), so that ``make
 engine-gds`` finds every stage current.
+
+9 Sign-off of R11e (S23) and the project's own checks
+=====================================================
+
+S23 ran ``signoff run signoff/gemm_engine.toml -j 10 --record`` on the
+committed files in ``build/gemm_engine``, every check:
+
+* slack: setup -82.3 ps at SS (``g_acc[1]``'s read data through the
+  adder to its sums; 174 endpoints, 3.93 ns in all), and setup passes at
+  TT and FF; hold -7.0 ps at SS (12 endpoints, an accumulator SRAM's read
+  data), -7.7 ps at TT (7) and -29.2 ps at FF (477, the loader's entries
+  behind ``wl_tdata``);
+* electrical: 59 pins over the slew limit at SS, 33 at TT and 25 at FF:
+  55 bus pins at SS (0.41 ns at worst) and the inputs of four placement
+  buffers on the feeder's write data (up to 0.346 ns), which the stage
+  left to their route;
+* clocks: port skew passes at SS and TT and reads 43.3 ps at FF (90 of
+  2,527 port registers, against 41.7 ps); ``out_beat[257]``'s clock pin
+  reads 92.3 ps of slew at TT, against 60 ps;
+* routing, lvs, macros, parasitics, power (282 mW), ir (1.33% VDD, 1.23%
+  VSS), drc (234 of the die's 1,170 windows) and the function checks
+  pass: SIGNOFF OPEN with 26 checks passed, and the recorded figures in
+  ``runs/signoff.csv`` renewed (cell area 7,972.9 um2, setup -82.3 ps,
+  hold -29.2 ps, power 282.4 mW, wire length 899,226 um).
+
+``make check-abutted-nets`` (A06) and ``make check-scan-shift-engine``
+(K11, 16 chains) pass. ``make check-engine-clock`` (F15) fails at SS:
+insertion 485.9 to 686.2 ps against 595 ps, skew 123.7 ps against 100 ps
+(a tile's flops to ``g_acc[5]``'s sums); skew passes at TT (78.9 ps) and
+FF (72.0 ps), where R10a read 123.4 and 127.3 ps (F13). ``make
+check-flat-timing`` (F14) fails: the tile views lie up to 115.6 ps (SS),
+95.6 ps (TT) and 74.0 ps (FF) from flat timing in setup, at
+``u_tile_r0c3``'s ``wt_data_in`` pins, and up to 75.2 ps in hold.
+
+10 What the figures show
+========================
+
+On routed wires, repairs that move data or clock paths by estimate cost
+more than they gain: the closing ECO's setup and hold repair and a new
+port balance, run again in the fix stage, lost 16 ps at SS and 21 ps of
+hold at SS (R11c), and a slew buffer placed on placement's estimate lost
+62 ps on ``tok_slot[1]`` (R11d). What held once routed: slew repair on
+nets with setup to spare, and trims on the write clocks of the feeder
+SRAMs, whose read side had 470 ps to spare; setup at SS moved from the
+feeder's write side (-103.8 ps) to the accumulators' read and add
+(-82.3 ps), and TT and FF setup pass. The bus's slew is set by its M7
+neighbours; with the spacing rule that keeps the next track free (R11b)
+the first detailed pass had covered 60% of the die after 47 minutes,
+while R11c's seven passes took about 30. Its next trial belongs in the
+closing ECO, set after the global route (R10e set it before, and the
+global router stopped). The accumulators' failing paths run from an
+SRAM's read data through the 32-bit adder to the sum registers, and
+their SRAMs already lead the registers by 200 ps by design. Hold at FF
+is the loader's entries behind the ``wl_tdata`` ports, whose
+west-column leaves come late at FF; a delay on those inputs costs about
+twice its FF delay at SS, where the same entries have under 80 ps of
+setup to spare.

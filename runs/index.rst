@@ -287,4 +287,14 @@ S22    gemm_engine  routing, lvs, slack, clocks, electrical and macros   engine-
 R11e   gemm_engine  R11d with nets short of setup left out of the slew   engine-fix.rst
                     repair: final -82.3 ps SS, +12.0 ps TT, +67.9 ps FF,
                     hold -29.0 ps FF; the committed layout
+S23    gemm_engine  full sign-off of R11e with --record: SIGNOFF OPEN,   engine-fix.rst
+                    26 checks pass (drc, lvs, routing among them);
+                    slack, clocks, electrical open
+F14    flat_timing  timing part on R11e: views up to 115.6 ps from flat  engine-fix.rst
+                    at SS, 95.6 ps at TT, 74.0 ps at FF, fails
+F15    flat_timing  clock part on R11e: insertion 686.2 ps and skew      engine-fix.rst
+                    123.7 ps at SS fail; skew 78.9 ps TT, 72.0 ps FF
+A06    abutted_nets engine R11e: no unwired net, 5,572 wired pairs,      engine-fix.rst
+                    passes
+K11    scan_shift   engine R11e: 16 chains pass                          engine-fix.rst
 ====== ============ ==================================================== ===========================
