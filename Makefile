@@ -182,7 +182,7 @@ $(BUILD)/gemm_engine/close.odb: $(BUILD)/gemm_engine/close.inputs
 # wires again on the kept guides; the finish stage starts from its
 # database.
 $(BUILD)/gemm_engine/fix.inputs: $(BUILD)/gemm_engine/close.odb FORCE
-	@scripts/stamp.sh $@ $< $(call setup_files,gemm_engine) flow/engine_fix.tcl flow/eco.tcl flow/clock_leaves.tcl flow/close_repairs.tcl flow/bus_guides.tcl
+	@scripts/stamp.sh $@ $< $(call setup_files,gemm_engine) flow/engine_fix.tcl flow/fix_repairs.tcl flow/eco.tcl flow/clock_leaves.tcl flow/close_repairs.tcl flow/bus_guides.tcl flow/spef_pins.py
 
 $(BUILD)/gemm_engine/fix.odb: $(BUILD)/gemm_engine/fix.inputs
 	$(call run_openroad,gemm_engine,engine_fix)

@@ -470,12 +470,26 @@ each wire that crosses the array a repeater in the spine (section 6), and
 routes the design again. A fix stage then reads the closing stage's wires
 extracted and repairs slew and capacitance on every net but the bus,
 leaving to its route a net whose loads miss setup and read under 400 ps
-of slew; gives a BUFx16f to leaf buffers over 65 ps; and delays the
-write clock of each SRAM whose write inputs miss setup by trims ahead of
-a copy of its clock buffer that drives the write clock pin alone, as far
+of slew. Each change that follows is timed at once on those wires, at SS
+and FF, and kept only where it holds: delay cells that earlier hold
+repairs left on paths short of setup take the fastest master that keeps
+their hold checks 5 ps; the cells of the paths still short of setup take
+larger or SLVT masters where the drivers of their inputs and their hold
+checks allow; leaves whose registers still miss setup, clock no port
+register and launch with time to spare take trims; and each register pin
+still short of hold (or within 10 ps of it) gets a delay cell in front of
+it, sized to the setup it has left. A change that shortens a path
+launched by a tile keeps 70 ps more hold, since the stage times the
+spine's clock trunk on the closing stage's detoured wires while it lays
+it straight, and the tiles' clocks then come about 67 ps earlier at SS.
+The stage then gives a BUFx16f to leaf buffers over 65 ps, a buffer of
+its own to a register clock pin far from its leaf, and one trim less to
+the leaves of port registers that come late at FF; delays the write
+clock of each SRAM whose write inputs miss setup by trims ahead of a
+copy of its clock buffer that drives the write clock pin alone, as far
 as the hold of its write inputs allows, while the read clock keeps its
-buffer. It gives the clock nets that run straight up the spine straight
-guides on M5 and lays every wire again on the kept global route. The
+buffer; gives the clock nets that run straight up the spine straight
+guides on M5; and lays every wire again on the kept global route. The
 tiles' and SRAMs' clock pins hang straight from their branch buffers: the tree
 stage's leaf-slew splits leave them out, since a split buffer for a tile
 pin can only stand beside the tile.

@@ -118,6 +118,23 @@ proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# Sets the port registers' mean arrivals at SS and FF from port_leaves;
+# returns the arrivals at SS and at FF
+proc port_means {leaves} {
+    global port_mean port_mean_ff
+    set all_ss {}
+    set all_ff {}
+    dict for {driver arrivals} $leaves {
+        foreach pair $arrivals {
+            lappend all_ss [lindex $pair 0]
+            lappend all_ff [lindex $pair 1]
+        }
+    }
+    set port_mean    [mean $all_ss]
+    set port_mean_ff [mean $all_ff]
+    return [list $all_ss $all_ff]
+}
+
 proc worst_miss {arrivals shift shift_ff} {
     global port_mean port_mean_ff
     set worst 0
@@ -143,16 +160,7 @@ proc balance_port_leaves {prefix tolerance} {
     set db    [ord::get_db]
     set block [ord::get_db_block]
     set leaves [port_leaves [port_registers]]
-    set all_ss {}
-    set all_ff {}
-    dict for {driver arrivals} $leaves {
-        foreach pair $arrivals {
-            lappend all_ss [lindex $pair 0]
-            lappend all_ff [lindex $pair 1]
-        }
-    }
-    set port_mean    [mean $all_ss]
-    set port_mean_ff [mean $all_ff]
+    lassign [port_means $leaves] all_ss all_ff
     puts [format "%s: %d port registers on %d leaves, mean %.1f ps at SS (%.1f to %.1f), %.1f ps at FF (%.1f to %.1f)" \
         $prefix [llength $all_ss] [dict size $leaves] $port_mean [tcl::mathfunc::min {*}$all_ss] [tcl::mathfunc::max {*}$all_ss] \
         $port_mean_ff [tcl::mathfunc::min {*}$all_ff] [tcl::mathfunc::max {*}$all_ff]]
@@ -215,14 +223,22 @@ proc balance_port_leaves {prefix tolerance} {
 # time: for a miss over 20 ps the largest whose delay at SS (HB4xp67
 # 67 ps, HB2xp67 36 ps, HB1xp67 22 ps at the lightest load) leaves 30 ps
 # of its setup slack, and for a smaller miss an HB1xp67.
-# Output ports and macro pins are left to the repair above.
-proc hold_leftovers {rounds prefix} {
+# Output ports and macro pins are left to the repair above. A pin counts
+# as short while its hold is under margin ps, by its hold less margin;
+# with blocks 0, pins of hardened blocks and SRAMs are left as well (the
+# fix stage, flow/fix_repairs.tcl).
+proc hold_leftovers {rounds prefix {margin 0.0} {blocks 1}} {
     set total 0
     for {set round 1} {$round <= $rounds} {incr round} {
         set inserted 0
         foreach pin [all_registers -data_pins] {
             set hold [get_property $pin slack_min]
-            if {$hold eq "" || $hold >= 0.0} {
+            if {$hold eq "" || $hold >= $margin} {
+                continue
+            }
+            set hold [expr {$hold - $margin}]
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {!$blocks && [[$inst getMaster] isBlock]} {
                 continue
             }
             set setup [get_property $pin slack_max]
@@ -237,7 +253,6 @@ proc hold_leftovers {rounds prefix} {
             if {$cell eq ""} {
                 continue
             }
-            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
             lassign [$inst getLocation] x y
             set name ${prefix}_$::hold_cells
             insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${name}_net \

@@ -15,14 +15,18 @@
 # saved guides (global_route -start_incremental, 16 s on R10a's
 # database) and routes only the nets that changed, and the detailed
 # router lays every wire on those guides, so that the other nets keep
-# their global route. Setup and hold repairs and a new balance of the
-# port registers' leaves were tried here and are not run (R11c,
-# runs/engine-fix.rst).
+# their global route. The stock setup and hold repairs and a new balance
+# of every port register's leaf were tried here and are not run (R11c,
+# runs/engine-fix.rst); the repairs that run change a master or a pin's
+# net where they are timed at once on the extracted wires
+# (flow/fix_repairs.tcl), and delay cells stand only in front of
+# register pins.
 
 source flow/eco.tcl
 source flow/clock_leaves.tcl
 source flow/close_repairs.tcl
 source flow/bus_guides.tcl
+source flow/fix_repairs.tcl
 eco_load close
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -94,6 +98,44 @@ foreach net $held {
 }
 eco_report design
 
+# ---------------------------------------------------------------------------
+# Setup and hold
+# ---------------------------------------------------------------------------
+
+# The closing ECO's sequence (hold, setup by sizing, hold, delay cells),
+# run here on R10a's database (R11c), took hold at FF from -32.3 to
+# -9.6 ps but setup at SS from -103.8 to -120.1 ps and hold at SS from
+# -7.1 to -28.6 ps once routed: a delay cell that the stock hold repair
+# put on a wl_tdata input took 168 ps at SS. Here the delay cells that
+# earlier hold repairs left on paths short of setup take faster masters
+# where their hold allows it, the cells of paths still short of setup
+# take larger or faster masters where their neighbours and hold allow it
+# (setup_sizes, flow/fix_repairs.tcl), leaves whose registers still miss
+# setup and launch with time to spare take trims (capture_trims), and
+# each register pin still short of hold gets a delay cell of its own,
+# sized to the setup it has left (register_hold_cells). The stock setup
+# repair by sizing alone stopped here with GRT-0703 after its first move
+# and left len_mismatch_event at -181.8 ps (R12a). These run ahead of the
+# clock changes below, which edit the database directly: after such an
+# edit (a master swapped in the database) the next repair stopped with
+# EST-0104. On R10a's database (R12d) they took setup in the stage from
+# -82.9 to -74.2 ps (TNS -7,068.3 to -1,527.1 ps) and hold from -32.3 to
+# -28.0 ps, and the final read -77.7 ps at SS
+# (runs/engine-fix-repairs.rst).
+hold_cell_swaps {BUFx2_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R} 5.0
+eco_report swaps
+setup_sizes 2 400 5.0
+capture_trims 2 100.0
+set hold_cells 0
+register_hold_cells 3 fix_hold 10.0
+eco_report hold
+report_checks -path_delay max -group_path_count 20 -format end
+report_checks -path_delay min -group_path_count 10 -format end
+
+# ---------------------------------------------------------------------------
+# Clock leaves
+# ---------------------------------------------------------------------------
+
 # A clock leaf whose register pins read over 65 ps at SS, about 55 ps at
 # TT against sign-off's 60 ps, takes a BUFx16f of its own threshold
 # voltage, as in the closing ECO: u_back.u_drain.u_queue.out_beat[257]
@@ -120,16 +162,16 @@ eco_report clock
 # An SRAM whose write inputs miss setup therefore takes its write clock
 # later by trims (BUFx4f, about 16.5 ps at SS and 8.5 ps at FF each), as
 # many as close the miss with 5 ps over, no more than leave 10 ps of hold
-# at FF on each delayed input with under 100 ps of setup; the hold repair
-# below mends the other inputs (a read address straight from a register
-# read 2.1 ps of hold at FF on R10a's placement). Where the write clock
+# at FF on each delayed input with under 100 ps of setup; no repair here
+# mends the other inputs' hold (a read address straight from a register
+# read 2.1 ps of hold at FF on R10a's placement, and on R11e's final
+# u_back.u_drain.u_up's addr_in[5] read -0.7 ps). Where the write clock
 # pin (wclk) shares its net with the read clock pin, it moves to a copy of
 # the SRAM's clock buffer behind the trims, and the read side keeps its
 # clock. Where one pin clocks both sides (fakeram's clk), the trims go in
 # front of the SRAM's own clock buffer, no more than leave its outputs
 # 30 ps of setup. An SRAM whose clock buffer drives other cells keeps its
 # clock.
-set sram_trim_master [$db findMaster BUFx4f_ASAP7_75t_L]
 proc pin_slacks {pins property} {
     set worst 1e9
     foreach pin $pins {
@@ -154,19 +196,9 @@ proc tight_hold {pins} {
 }
 # count trims from the net feed onward, at x y; returns the last net
 proc trim_chain_from {feed count x y} {
-    global sram_trim_master sram_trims
-    set block [ord::get_db_block]
-    for {set n 0} {$n < $count} {incr n} {
-        set trim [odb::dbInst_create $block $sram_trim_master fix_sram_trim_$sram_trims]
-        set out  [odb::dbNet_create $block fix_sram_trim_${sram_trims}_net]
-        $out setSigType CLOCK
-        [$trim findITerm A] connect $feed
-        [$trim findITerm Y] connect $out
-        $trim setLocation $x $y
-        $trim setPlacementStatus PLACED
-        set feed $out
-        incr sram_trims
-    }
+    global sram_trims
+    set feed [add_trims $feed $count $x $y fix_sram_trim $sram_trims]
+    incr sram_trims $count
     return $feed
 }
 proc sram_clock_trims {masters} {
@@ -246,23 +278,22 @@ proc sram_clock_trim {cell} {
 sram_clock_trims {fakeregfile_64x64 fakeram_256x128}
 eco_report sram
 
-# The port registers' leaves are not moved here: on R10a's database (R11c)
-# moving them again on the routed wires (balance_port_leaves, 48 split
-# buffers and 24 trims taken off) left the loader's entries 74 ps before
-# the reference register at SS and 88 ps after it at FF, since their
-# long west-column leaves slow down at FF less than the trunk, and setup
-# at SS fell to -108.0 ps on those entries.
-
 # ---------------------------------------------------------------------------
-# Setup and hold
+# Clock pins far from their leaf, late port leaves
 # ---------------------------------------------------------------------------
 
-# No setup or hold repair here: on R10a's database (R11c) the closing ECO's
-# sequence (hold, setup by sizing, hold, delay cells), run on the
-# extracted wires with the changed nets at placement's estimate, took
-# hold at FF from -32.3 to -9.6 ps but setup at SS from -103.8 to
-# -120.1 ps and hold at SS from -7.1 to -28.6 ps once routed: a delay
-# cell it put on a wl_tdata input took 168 ps at SS.
+# The port registers' leaves are not balanced here: on R10a's database
+# (R11c) moving them all again on the routed wires (balance_port_leaves,
+# 48 split buffers and 24 trims taken off) left the loader's entries
+# 74 ps before the reference register at SS and 88 ps after it at FF,
+# since their long west-column leaves slow down at FF less than the
+# trunk, and setup at SS fell to -108.0 ps on those entries. Only leaves
+# late at FF lose trims (late_port_leaves, flow/fix_repairs.tcl).
+
+far_sink_moves 65.0 10.0 20.0
+eco_report sinks
+late_port_leaves 24.0 38.0 1
+eco_report ports
 report_checks -path_delay max -group_path_count 20 -format end
 report_checks -path_delay min -group_path_count 10 -format end
 
@@ -338,44 +369,21 @@ global_route -end_incremental -allow_congestion \
 # tile_clock_middle_net): the closing ECO's global router sent
 # tile_clock_middle_net round on M4, M6 and M7 past the bus repeaters,
 # 527 um against 289 um on R09f, and its slew at the south hub read
-# 0.365 ns at SS on R10a (S19). Each clock net whose pins all lie in the
-# spine within 2 um of each other across, and at least 20 um apart along
-# it, loses its wire and keeps the gcell columns of its pins straight on
-# M5, with the pins' gcells from M1 up.
+# 0.365 ns at SS on R10a (S19). Each such net (spine_trunk_nets,
+# flow/fix_repairs.tcl) loses its wire and keeps the gcell columns of its
+# pins straight on M5, with the pins' gcells from M1 up.
 proc spine_trunk_guides {} {
     set block [ord::get_db_block]
     set tech  [ord::get_db_tech]
     set grid  [$block getGCellGrid]
-    set dbu   [$block getDbUnitsPerMicron]
     set xs [$grid getGridX]
     set ys [$grid getGridY]
     foreach name {M1 M2 M3 M4 M5} {
         set L($name) [$tech findLayer $name]
     }
-    lassign [spine_span] sx0 sx1
     set guided {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
-            continue
-        }
-        set iterms [$net getITerms]
-        if {[llength $iterms] < 2} {
-            continue
-        }
-        set px {}
-        set py {}
-        foreach iterm $iterms {
-            lassign [$iterm getAvgXY] found x y
-            lappend px $x
-            lappend py $y
-        }
-        set x0 [tcl::mathfunc::min {*}$px]
-        set x1 [tcl::mathfunc::max {*}$px]
-        set y0 [tcl::mathfunc::min {*}$py]
-        set y1 [tcl::mathfunc::max {*}$py]
-        if {$x0 < $sx0 || $x1 > $sx1 || $x1 - $x0 > 2 * $dbu || $y1 - $y0 < 20 * $dbu} {
-            continue
-        }
+    foreach net [spine_trunk_nets] {
+        lassign [pin_box $net] px py x0 x1 y0 y1
         set c0 [lindex [gcell_span $xs $x0] 0]
         set c1 [lindex [gcell_span $xs $x1] 1]
         set wire [$net getWire]

@@ -297,4 +297,29 @@ F15    flat_timing  clock part on R11e: insertion 686.2 ps and skew      engine-
 A06    abutted_nets engine R11e: no unwired net, 5,572 wired pairs,      engine-fix.rst
                     passes
 K11    scan_shift   engine R11e: 16 chains pass                          engine-fix.rst
+R12a   gemm_engine  fix stage with delay cell swaps and the stock sizing engine-fix-repairs.rst
+                    repair: GRT-0703 after its first move, -181.8 ps in
+                    the stage; stopped
+R12b   gemm_engine  swaps, delay cells at register pins, a far clock     engine-fix-repairs.rst
+                    pin's buffer, late port leaves: final -85.4 ps SS,
+                    hold -34.5 ps SS
+S24    gemm_engine  clocks on R12b (--only): every item passes, port     engine-fix-repairs.rst
+                    skew 41.3 ps at FF
+R12c   gemm_engine  R12b with the stage's own sizing: final -79.2 ps SS, engine-fix-repairs.rst
+                    TNS -1,238.1 ps, hold -34.1 ps SS
+R12d   gemm_engine  R12c with tile margin, register-only delay cells,    engine-fix-repairs.rst
+                    capture trims: final -77.7 ps SS, TT passes, hold
+                    -23.8 ps SS, -9.3 ps FF; the committed layout
+R12e   gemm_engine  R12d without the late port leaves: final -78.6 ps    engine-fix-repairs.rst
+                    SS, hold -25.1 ps SS, -4.3 ps FF
+S25    gemm_engine  full sign-off of R12d with --record: SIGNOFF OPEN,   engine-fix-repairs.rst
+                    26 checks pass; slack, clocks (port skew 45.0 ps at
+                    FF), electrical open
+F16    flat_timing  timing part on R12d: views up to 115.6 ps from flat  engine-fix-repairs.rst
+                    at SS, 95.6 ps at TT, 74.0 ps at FF, fails
+F17    flat_timing  clock part on R12d: insertion 686.6 ps and skew      engine-fix-repairs.rst
+                    123.8 ps at SS fail; skew 75.8 ps TT, 75.0 ps FF
+A07    abutted_nets engine R12d: no unwired net, 5,572 wired pairs,      engine-fix-repairs.rst
+                    passes
+K12    scan_shift   engine R12d: 16 chains pass                          engine-fix-repairs.rst
 ====== ============ ==================================================== ===========================
