@@ -192,7 +192,7 @@ $(BUILD)/gemm_engine/fix.odb: $(BUILD)/gemm_engine/fix.inputs
 # ---------------------------------------------------------------------------
 
 .PHONY: tile-synth tile-floorplan tile-pdn tile-global_place tile-place tile-views
-.PHONY: tile-cts tile-route tile-final tile-gds views
+.PHONY: tile-cts tile-route tile-final tile-gds views engine-views
 .PHONY: engine-synth engine-floorplan engine-pdn engine-global_place engine-place
 .PHONY: engine-cts engine-route engine-eco engine-close engine-fix engine-final engine-gds
 
@@ -206,7 +206,7 @@ tile-route:          $(BUILD)/gemm_tile/route.odb
 tile-final:          $(BUILD)/gemm_tile/final.odb $(BUILD)/gemm_tile/final.png
 tile-gds:            $(BUILD)/gemm_tile/final.gds
 tile-views:          $(BUILD)/gemm_tile/views/gemm_tile.lef $(BUILD)/gemm_tile/views/gemm_tile_route.lef
-views:               tile-views
+views:               tile-views engine-views
 
 engine-synth:        $(BUILD)/gemm_engine/synth.v
 engine-floorplan:    $(BUILD)/gemm_engine/floorplan.odb
@@ -220,31 +220,42 @@ engine-close:        $(BUILD)/gemm_engine/close.odb
 engine-fix:          $(BUILD)/gemm_engine/fix.odb
 engine-final:        $(BUILD)/gemm_engine/final.odb $(BUILD)/gemm_engine/final.png
 engine-gds:          $(BUILD)/gemm_engine/final.gds
+engine-views:        $(BUILD)/gemm_engine/views/gemm_engine.lef
 
 # ---------------------------------------------------------------------------
-# Tile views for the engine
+# Hand-off views
 # ---------------------------------------------------------------------------
 
 # One OpenROAD session a corner, because a session with several corners
 # gives every view the slow corner's clock-to-output delay.
-TILE_VIEW_CORNERS := SS TT FF
+VIEW_CORNERS := SS TT FF
 
-# The views come from the routed tile, its extracted parasitics and its GDS.
-$(BUILD)/gemm_tile/views.inputs: $(BUILD)/gemm_tile/final.odb $(BUILD)/gemm_tile/final.gds FORCE
-	@scripts/stamp.sh $@ $< $(BUILD)/gemm_tile/final.spef $(BUILD)/gemm_tile/final.gds flow/setup.tcl \
-	    flow/gemm_tile.cfg.tcl flow/abstract.tcl constraints/gemm_tile.func.sdc constraints/gemm_tile.interface.sdc
+# The views of a level come from its routed database, its extracted
+# parasitics and its GDS: abstract LEF, Liberty at each corner, netlist,
+# SPEF, SDC and GDS under build/LEVEL/views. The tile's are the engine's
+# macro views as well.
+define view_rules
 
-$(BUILD)/gemm_tile/views/gemm_tile.lef: $(BUILD)/gemm_tile/views.inputs
-	@mkdir -p $(@D)
-	@for corner in $(TILE_VIEW_CORNERS); do \
-	    echo "== gemm_tile views $$corner"; \
-	    CORNER=$$corner DESIGN=gemm_tile BUILD_DIR=$(BUILD)/gemm_tile \
-	        $(OPENROAD) -log $(BUILD)/gemm_tile/views_$$corner.log flow/abstract.tcl > /dev/null \
-	        || { tail -n 30 $(BUILD)/gemm_tile/views_$$corner.log; exit 1; }; \
+$(BUILD)/$(1)/views.inputs: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds $($(1)_VIEWS) FORCE
+	@scripts/stamp.sh $$@ $$< $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final.gds flow/setup.tcl \
+	    flow/$(1).cfg.tcl flow/abstract.tcl constraints/$(1).func.sdc constraints/$(1).interface.sdc $($(1)_VIEWS)
+
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views.inputs
+	@mkdir -p $$(@D)
+	@for corner in $(VIEW_CORNERS); do \
+	    echo "== $(1) views $$$$corner"; \
+	    CORNER=$$$$corner DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) \
+	        $(OPENROAD) -log $(BUILD)/$(1)/views_$$$$corner.log flow/abstract.tcl > /dev/null \
+	        || { tail -n 30 $(BUILD)/$(1)/views_$$$$corner.log; exit 1; }; \
 	done
 
-$(BUILD)/gemm_tile/views/gemm_tile_SS.lib: $(BUILD)/gemm_tile/views/gemm_tile.lef
-$(BUILD)/gemm_tile/views/gemm_tile.gds: $(BUILD)/gemm_tile/views/gemm_tile.lef
+$(BUILD)/$(1)/views/$(1)_SS.lib: $(BUILD)/$(1)/views/$(1).lef
+$(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/views/$(1).lef
+
+endef
+
+$(eval $(call view_rules,gemm_tile))
+$(eval $(call view_rules,gemm_engine))
 
 # The abstract with the tile's own M6 shapes in place of its M6
 # obstruction, for the engine's closing ECO and its sign-off

@@ -95,8 +95,8 @@ covers it, where bench runs are named by their ``+test`` value.
        index onto token 0. A pass of exactly L tokens reads address 0 in the
        cycle in which that address is written.
      - medium
-     - ``act_ready`` falls after the 64th token, the first pass sets the
-       token count, and a later pass of another length is flagged. After a
+     - A pass never exceeds 64 tokens, because its 64th token ends it. The
+       first pass sets the token count, and a later pass of another length is flagged. After a
        pass of L tokens or fewer the next pass waits for the last write, with
        L = 2. The drain starts after the final pass's last write.
      - pass_lengths, with the macro models' same-address check on
@@ -119,9 +119,9 @@ covers it, where bench runs are named by their ``+test`` value.
      - The SRAM clock pins are sinks of the register tree, one 50 fF sink per
        register file, balanced with the registers it talks to. The hold
        padding is counted in the top's cell estimate.
-     - ``scripts/clock_report.tcl`` (latency and slew at every macro clock pin at
-       SS and FF, after clock tree synthesis and after routing), sign-off
-       timing of ``gemm_engine`` (hold at FF on the SRAM inputs)
+     - sign-off's electrical check of ``gemm_engine`` (slew at every SRAM
+       clock pin against the macro's 227 ps limit), sign-off timing of
+       ``gemm_engine`` (hold at FF on the SRAM inputs)
    * - R11
      - The count of signals that jump the spine left out ``act_bank`` and the
        scan chains, giving 664 instead of 4 x (169 + K).

@@ -147,7 +147,7 @@ The first pass of a job sets its token count N. A later pass with another
 number of tokens sets STATUS.LEN_MISMATCH. Its tokens are accumulated at their
 own token index, and the drain still delivers tokens 0 to N-1. A token index
 that a later pass lacks simply receives no contribution from that pass. A pass
-never exceeds 64 tokens, because ``act_ready`` falls after the 64th.
+never exceeds 64 tokens, because its 64th token ends it.
 
 L is the number of cycles from the accumulator read of a token address to the
 write of the same address. It is 2 in this design.
@@ -190,7 +190,9 @@ uses.
 
 Set n+2 may be loaded only once pass n no longer reads its bank, so the engine
 holds ``wl_tready`` at 0 before the first beat of set n+2 until 16 cycles after
-the last token of pass n was accepted. In a stream of 64-token passes that each
+the last token of pass n was accepted. The first beat of set n+2 is taken at
+the earliest 16 cycles after the cycle in which pass n's last token was
+accepted. In a stream of 64-token passes that each
 load 8 base beats and 32 slices, this leaves enough cycles for the next set
 while the current pass runs.
 
@@ -200,8 +202,8 @@ while the current pass runs.
 Up-projection beats are not part of any set, and ``wl_tlast`` on them is
 ignored. The drain owns the single port of the up-projection memory. An
 up-projection beat is therefore held, with ``wl_tready`` at 0 for it and for
-the beats behind it, from the first token of a job's final pass until the
-drain has read its last word. The outcome of an up-projection beat is given in
+the beats behind it, from the cycle after the first token of a job's final
+pass until the drain has read its last word. The outcome of an up-projection beat is given in
 Section 10.
 
 The engine may hold ``wl_tready`` at 0 in any cycle. Beats are processed in
@@ -233,7 +235,8 @@ meaningful only with its valid. A core reset does not disturb the bus, and
 ----------
 
 ``clk`` runs at 833.3 ps and ``pclk`` at 10 ns, with no phase relation. In the
-shift mode both run at 5 ns with ``scan_en`` and ``test_mode`` at 1.
+shift mode both run at 5 ns with ``scan_en`` and ``test_mode`` at 1. ``pclk``
+may stop between APB accesses while neither reset is asserted.
 
 8.2 Core reset
 --------------
@@ -264,6 +267,8 @@ their valids at 0 while it is low.
 APB side and both halves of the handshake that carries accesses to the core.
 It does not change any register in Section 9. An access that ``presetn`` cuts
 is either applied whole or not at all, and no other write is ever applied.
+An access may start in any ``pclk`` cycle after ``presetn`` rises, and it
+completes once the APB side has left reset.
 
 8.4 Resets together and apart
 -----------------------------
@@ -315,14 +320,16 @@ Address  Name         Access Reset      Content
 ======== ============ ====== ========== =====================================
 
 STATUS.JOB is 1 from the first accepted token of a job until its drain has
-delivered the last beat. STATUS.DRAIN is 1 while the drain runs. Unused bits
+delivered the last beat. STATUS.DRAIN is 1 from two cycles after the last
+token of a job's final pass is accepted until the drain has read every token
+of the job, which is before the next job's first token can be accepted. Unused bits
 read 0. A write to a read-only register or bit is ignored. An access to any
 other address completes with ``apb_pslverr`` at 1 and changes nothing. Every
 access has at least one wait state, because it crosses to ``clk``.
 
 A write to a SHIFT register that reaches the core while STATUS.DRAIN is 1 is
-held, with ``apb_pready`` at 0, until the drain ends. Every token of a drain
-therefore uses the shift values in force when the drain started.
+held, with ``apb_pready`` at 0, until DRAIN falls. Every token of a drain
+therefore uses the shift values in force when DRAIN rose.
 
 10 Requests that meet
 =====================
@@ -333,8 +340,9 @@ address or resource.
 ============================== ===============================================
 Requests                       Outcome
 ============================== ===============================================
-set n+2 and pass n on one      ``wl_tready`` stays 0 for set n+2 until 16
-weight or slice bank           cycles after pass n's last token. Pass n uses
+set n+2 and pass n on one      The first beat of set n+2 is taken at the
+weight or slice bank           earliest 16 cycles after the cycle in which
+                               pass n's last token was accepted. Pass n uses
                                set n throughout.
 pass n and its own set         ``act_ready`` stays 0 for pass n until set n is
                                written. No token of pass n sees an older set.
@@ -342,18 +350,19 @@ accumulator read and write of  Never in one cycle. After a pass of L tokens or
 one token address              fewer, the next pass waits for the last write.
 drain and the next job's       The next job's first pass waits until the drain
 first pass                     has read every token.
-up-projection beat and drain   Held from the first token of a final pass until
-                               the drain's last read. A beat taken before the
-                               wl_tlast beat of the final pass's set applies to
-                               that job. A beat taken after that wl_tlast beat
-                               and before the final pass's first token may
-                               apply to that job or to the next (the order is
-                               free). A beat taken later applies to the next
-                               job.
+up-projection beat and drain   Held from the cycle after the first token of a
+                               final pass until the drain's last read. A beat
+                               taken before the wl_tlast beat of the final
+                               pass's set applies to that job. A beat taken
+                               after that wl_tlast beat and before the final
+                               pass's first token may apply to that job or to
+                               the next (the order is free). A beat taken in
+                               the cycle of the final pass's first token or
+                               later applies to the next job.
 up-projection beats to one     Applied in the order taken. The later beat
 word                           wins.
-SHIFT write and drain          A write that reaches the core during a drain is
-                               held until the drain ends.
+SHIFT write and drain          A write that reaches the core while
+                               STATUS.DRAIN is 1 is held until DRAIN falls.
 STATUS flag set and W1C in one The flag stays set.
 cycle
 APB read and a changing        The value in the cycle that the core serves the

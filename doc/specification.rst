@@ -660,7 +660,7 @@ targets that the command does not measure:
   control output is unknown after reset,
 * flat timing of the assembled array across the hierarchy, against the tile
   models (``scripts/flat_timing.sh``),
-* clock insertion, skew and clock-pin slew at every level
+* clock insertion and skew at every level
   (``scripts/clock_report.tcl``, run by ``scripts/flat_timing.sh``),
 * utilization, pin sides, macro orientation, channel widths and the spine
   crossing (``scripts/check_floorplan.tcl``),

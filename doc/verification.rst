@@ -152,7 +152,10 @@ test=vector_bus       A counting pattern through a core reset, an APB reset and 
 test=registers        Reset values, read and write, unused bits, byte offsets,       9, 10
                       read-only registers, unmapped addresses, BAD_DEST from a
                       tdest 3 beat inside a set, STATUS.JOB and DRAIN, TOKENS,
-                      PASSES, and a SHIFT write during a drain held to its end.
+                      PASSES, a SHIFT write during a drain held until DRAIN
+                      falls, and one held over a drain while the next job's
+                      pass ends before the last beat is taken, which must
+                      complete within 4 pclk cycles of the next job's token.
 test=random +seed=1   Eight random jobs: random lengths (later passes sometimes      3, 4, 5, 6
 test=random +seed=2   shorter or longer), random bubbles, gaps and back-pressure,
                       random shifts and slots, partial sets, and a later pass that
@@ -217,27 +220,13 @@ When may ``act_ready`` rise after a      Not in the 16 cycles after the last
 short pass or a final pass?              token, since the last K-row arrives 15
                                          cycles after acceptance and the write or
                                          the drain follows it.
-Is the 16-cycle hold of set n+2          The first beat may be taken 16 cycles
-inclusive?                               after the last token of pass n, or later.
 Does "one beat every four cycles" hold   Yes. Consecutive handshakes are at least
 across back-pressure and between jobs?   four cycles apart in every case.
-Where does an up-projection beat taken   It is not before that token, so it
-in the cycle of the final pass's first   applies to the next job.
-token belong?
 Can several beats share the free         Not tested. One beat at a time is sent in
 window?                                  the window, and the job must use either
                                          the old or the new word throughout.
-When does a drain start, for SHIFT       It is not visible at the ports. SHIFT is
-writes?                                  never written between a job's last token
-                                         and its first result beat, and a write
-                                         issued during a drain must not complete
-                                         before 20 of its 28 beats.
 May ``act_ready`` fall for a core reset? Yes, besides the cycle after a pass's
                                          last token.
-What does the 65th token become?         The pass ends at 64 tokens, and the 65th
-                                         is the first token of the next pass.
-                                         ``act_ready`` must fall after the 64th
-                                         while the next set is missing.
 Does a tdest 3 beat with ``wl_tlast``    No. Only base and slice beats form or end
 end a set?                               a set. ``wl_tlast`` on up-projection beats
                                          is random and ignored.
@@ -273,7 +262,9 @@ The testbench does not cover the following, and each needs another check.
   the ports.
 * Timing inside the drain: the exact cycle of the drain start, of its last
   up-projection read and of STATUS.DRAIN is not visible, so those events are
-  checked with margins only.
+  checked with margins only. No SHIFT write completes between a job's last
+  token and its first result beat, since the cycle in which a write reaches
+  the core is not visible at the ports.
 * Contents after a core reset: memories are always loaded again after a
   reset, as the specification requires, so stale contents are never read.
 * Assertions inside the design, such as a same-address check in the memory

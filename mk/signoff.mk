@@ -5,8 +5,9 @@
 .PHONY: signoff signoff-tile signoff-engine
 
 # The tile is signed off first, because the engine is built from its views
-# and its sign-off reads the tile's report.
-signoff: signoff-tile signoff-engine check-reset-x check-floorplan engine-check-floorplan \
+# and its sign-off reads the tile's report. The engine's hand-off views come
+# from the same routed database that its sign-off reads.
+signoff: signoff-tile signoff-engine engine-views check-reset-x check-floorplan engine-check-floorplan \
          check-scan-shift-tile check-scan-shift-engine check-flat-timing check-engine-clock \
          check-abutted-nets
 

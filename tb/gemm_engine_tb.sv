@@ -672,6 +672,7 @@ module gemm_engine_tb;
         case (sink_mode)
             0:       res_tready = 1'b1;
             1:       res_tready = (junk_word(0) % 100) < sink_percent;
+            3:       res_tready = (cycle % 8 == 0);
             default: res_tready = 1'b0;
         endcase
 
@@ -2487,6 +2488,37 @@ module gemm_engine_tb;
             wait_idle(2000);
             apb_read_check(ADDR_PASSES, 4);
             apb_read_check(ADDR_TOKENS, 3);
+
+            // Back-to-back one-pass jobs with results taken in every eighth
+            // cycle, so that the second job's pass ends before the first
+            // job's last beat is taken. A SHIFT write that meets the first
+            // drain is applied when DRAIN falls, before the second job's
+            // token, and completes within the crossing's few pclk cycles,
+            // not after the second drain (interface sections 9 and 10).
+            sink_mode = 3;
+            start = jobs_started;
+            plan_slots(32'h0000_0041);
+            push_set(8'hFF, pool);
+            push_pass(7, 1'b1, 1'b1, pool, 0);
+            plan_slots(32'h0000_0400);
+            push_set(8'hFF, pool);
+            push_pass(1, 1'b1, 1'b1, pool, 0);
+            wait_jobs_ended(jobs_ended + 1, 1000);
+            slot = job_slot[0];
+            wait_results_seen(results_at_job_end + 1, 500);
+            expected_shift = (shift_shadow[slot] + 5) % 32;
+            apb_write(ADDR_SHIFT + 4*slot, expected_shift);
+            checks_ordering = checks_ordering + 1;
+            if (jobs_started == start + 2 && apb_done_cycle > job_first_edge + $rtoi(4 * 10.0 / clk_period_ns))
+                report_error($sformatf("SHIFT write held over a drain completed %0d cycles after the next job's token",
+                                       apb_done_cycle - job_first_edge));
+            wait_idle(4000);
+            sink_mode = 0;
+            wait_cycles(20);
+            apb_read_check(ADDR_STATUS, status_value(0, 0));
+            apb_read_check(ADDR_SHIFT + 4*slot, expected_shift);
+            apb_read_check(ADDR_PASSES, 6);
+            apb_read_check(ADDR_TOKENS, 1);
         end
     endtask
 

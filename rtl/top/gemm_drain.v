@@ -53,7 +53,7 @@ module gemm_drain (
     // Job start
     // -----------------------------------------------------------------------
 
-    reg  [1:0] drains_open;
+    reg        draining;
     reg        settling;
     reg  [4:0] settle_count;
     reg  [5:0] last_token;
@@ -66,14 +66,18 @@ module gemm_drain (
 
     wire start = settling & (settle_count == 5'd0);
 
+    // STATUS.DRAIN, which holds SHIFT writes, rises in the cycle after
+    // job_end and falls once the drain has read every token of its job,
+    // the event that also releases the next job's first pass.
+
     always @(posedge clk) begin
         if (reset) begin
-            drains_open <= 2'd0;
+            draining    <= 1'b0;
             settling    <= 1'b0;
             reading     <= 1'b0;
             mac_run     <= 1'b0;
         end else begin
-            drains_open <= drains_open + {1'b0, job_end} - {1'b0, final_accepted};
+            draining    <= job_end | (draining & ~drain_read_done);
             settling    <= job_end | (settling & ~start);
             reading     <= start | (reading & ~read_end);
             mac_run     <= start | (mac_run & ~mac_end);
@@ -89,7 +93,7 @@ module gemm_drain (
         end
     end
 
-    assign drain_active = (drains_open != 2'd0);
+    assign drain_active = draining;
     assign drain_done   = final_accepted;
 
     // -----------------------------------------------------------------------
