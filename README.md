@@ -11,7 +11,24 @@ pass-through spine of the vector unit's bus. The engine performs 512 base and
 
 ![Routed engine gemm_engine, run R12d](doc/images/engine_final.png) ![Placed engine gemm_engine, run E11](doc/images/engine_place.png) ![Routed tile gemm_tile, run T05](doc/images/tile_final.png)
 
-**Status: the tile is signed off, the engine is not.** The tile `gemm_tile`
+**Status: the tile is signed off, the engine is not.** The latest layout,
+R13f, was built by make alone from an empty build folder at commit 1f61fec
+(`runs/engine-clean-build.rst`): the tile as before (T08, SIGNOFF PASS in
+S27), and the engine through every stage to GDS and its hand-off views. At
+SS it reads setup -71.8 ps and hold -26.4 ps, at TT +46.6 ps and +9.4 ps,
+at FF +97.1 ps and -5.0 ps, with no detailed-route violation in the fix
+stage. Its full sign-off S28 (`--record`) ended in SIGNOFF FAIL with 25
+checks passed, DRC and LVS among them: routing fails on two M3 spacing
+markers at scan enable buffer nets, and slack, clocks (five clock pins at
+63.1 ps at TT) and electrical (50 pins at SS, on the vector bus) stay open
+on item rows of `signoff/pending`. The own checks on R13f pass abutted nets
+and scan shift, and fail flat timing (114.6 ps, F18) and engine insertion
+at SS (653.4 ps, F19; skew now passes at every corner). The rest of this
+section and the tables below describe the earlier layouts up to R12d,
+whose closing ECO and fix stage ran from scripts that were changed after
+they ran; R13f replaces them.
+
+The earlier work: The tile `gemm_tile`
 has been taken to GDS and hand-off views, and its full sign-off run S04
 ended in SIGNOFF PASS; `make signoff` from a clean clone of commit 2b46b60
 rebuilt it and ended in SIGNOFF PASS again (S10), and so did its rebuild on
