@@ -55,15 +55,16 @@ chains run from ``scan_in`` to ``scan_out``.
 4 Clocks
 ========
 
-The die balances its clock tree against the figures in the following table.
-They are planned and will be replaced by the figures that the routed engine
-gives in ``runs/`` and in its Liberty models.
+The die balances its clock tree against the figures in the following table,
+which the routed engine R13f gives (F19); its Liberty models hold the same
+latencies.
 
 ======== ===================== ========== ========================================
 Clock    Pin                   Period     Insertion from the pin
 ======== ===================== ========== ========================================
-clk      south edge, at spine  833.3 ps   about 550 ps to the tile flops and the
-                                          port registers at SS, at most 595 ps
+clk      south edge, at spine  833.3 ps   483.9 to 653.4 ps to the registers at
+                                          SS, 378.6 to 500.1 ps at TT, 316.1 to
+                                          422.2 ps at FF
 pclk     east edge             10 ns      no balancing needed (APB budgets of half
                                           the period)
 ======== ===================== ========== ========================================
