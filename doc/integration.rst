@@ -56,8 +56,7 @@ chains run from ``scan_in`` to ``scan_out``.
 ========
 
 The die balances its clock tree against the figures in the following table,
-which the routed engine R13f gives (F19); its Liberty models hold the same
-latencies.
+which the routed engine R13f gives (F19).
 
 ======== ===================== ========== ========================================
 Clock    Pin                   Period     Insertion from the pin
