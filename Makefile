@@ -59,7 +59,7 @@ gemm_engine_ROUTE  := engine_route
 gemm_engine_ROUTE_SOURCED := flow/route.tcl flow/clock_leaves.tcl
 gemm_tile_FINISH_FROM   := route
 gemm_tile_FINISH        := finish
-gemm_engine_FINISH_FROM := fix
+gemm_engine_FINISH_FROM := mend
 gemm_engine_FINISH      := engine_finish
 gemm_engine_FINISH_SOURCED := flow/finish.tcl
 
@@ -179,13 +179,23 @@ $(BUILD)/gemm_engine/close.odb: $(BUILD)/gemm_engine/close.inputs
 	$(call run_openroad,gemm_engine,engine_close)
 
 # The fix stage repairs on the closing ECO's extracted wires and lays the
-# wires again on the kept guides; the finish stage starts from its
+# wires again on the kept guides; the mend stage starts from its
 # database.
 $(BUILD)/gemm_engine/fix.inputs: $(BUILD)/gemm_engine/close.odb FORCE
-	@scripts/stamp.sh $@ $< $(call setup_files,gemm_engine) flow/engine_fix.tcl flow/fix_repairs.tcl flow/eco.tcl flow/clock_leaves.tcl flow/close_repairs.tcl flow/bus_guides.tcl flow/spef_pins.py
+	@scripts/stamp.sh $@ $< $(call setup_files,gemm_engine) flow/engine_fix.tcl flow/fix_repairs.tcl flow/reroute.tcl flow/eco.tcl flow/clock_leaves.tcl flow/close_repairs.tcl flow/bus_guides.tcl flow/spef_pins.py
 
 $(BUILD)/gemm_engine/fix.odb: $(BUILD)/gemm_engine/fix.inputs
 	$(call run_openroad,gemm_engine,engine_fix)
+
+# The mend stage repairs on the fix stage's extracted wires, routes the
+# nets that changed and those of the fix stage's markers again, and lays
+# every wire again on the kept guides; the finish stage starts from its
+# database.
+$(BUILD)/gemm_engine/mend.inputs: $(BUILD)/gemm_engine/fix.odb FORCE
+	@scripts/stamp.sh $@ $< $(BUILD)/gemm_engine/fix_drc.rpt $(call setup_files,gemm_engine) flow/engine_mend.tcl flow/fix_repairs.tcl flow/reroute.tcl flow/eco.tcl flow/clock_leaves.tcl flow/close_repairs.tcl
+
+$(BUILD)/gemm_engine/mend.odb: $(BUILD)/gemm_engine/mend.inputs
+	$(call run_openroad,gemm_engine,engine_mend)
 
 # ---------------------------------------------------------------------------
 # Stage targets
@@ -194,7 +204,7 @@ $(BUILD)/gemm_engine/fix.odb: $(BUILD)/gemm_engine/fix.inputs
 .PHONY: tile-synth tile-floorplan tile-pdn tile-global_place tile-place tile-views
 .PHONY: tile-cts tile-route tile-final tile-gds views engine-views
 .PHONY: engine-synth engine-floorplan engine-pdn engine-global_place engine-place
-.PHONY: engine-cts engine-route engine-eco engine-close engine-fix engine-final engine-gds
+.PHONY: engine-cts engine-route engine-eco engine-close engine-fix engine-mend engine-final engine-gds
 
 tile-synth:          $(BUILD)/gemm_tile/synth.v
 tile-floorplan:      $(BUILD)/gemm_tile/floorplan.odb
@@ -218,6 +228,7 @@ engine-route:        $(BUILD)/gemm_engine/route.odb
 engine-eco:          $(BUILD)/gemm_engine/eco.odb
 engine-close:        $(BUILD)/gemm_engine/close.odb
 engine-fix:          $(BUILD)/gemm_engine/fix.odb
+engine-mend:         $(BUILD)/gemm_engine/mend.odb
 engine-final:        $(BUILD)/gemm_engine/final.odb $(BUILD)/gemm_engine/final.png
 engine-gds:          $(BUILD)/gemm_engine/final.gds
 engine-views:        $(BUILD)/gemm_engine/views/gemm_engine.lef

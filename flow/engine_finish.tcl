@@ -3,10 +3,10 @@
 # ---------------------------------------------------------------------------
 
 # The finish stage of flow/finish.tcl, which loads the routed database,
-# here loads the fix stage's database instead, or another stage's where
-# FINISH_FROM names it (close: the closing ECO's, as for R10a; eco: the
-# ECO stage's, as for R09e).
-set finish_from [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "fix"}]
+# here loads the mend stage's database instead, or another stage's where
+# FINISH_FROM names it (fix: the fix stage's, as for R13f; close: the
+# closing ECO's, as for R10a; eco: the ECO stage's, as for R09e).
+set finish_from [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "mend"}]
 rename source source_file
 proc source {file} {
     uplevel 1 [list source_file $file]

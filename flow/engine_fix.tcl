@@ -27,42 +27,18 @@ source flow/clock_leaves.tcl
 source flow/close_repairs.tcl
 source flow/bus_guides.tcl
 source flow/fix_repairs.tcl
+source flow/reroute.tcl
 eco_load close
 set db    [ord::get_db]
 set block [ord::get_db_block]
 eco_report routed
 
 # Each net's pins and each cell's place before the repairs, to find the
-# nets whose wires no longer fit them
-proc net_pins {net} {
-    set pins [lmap bterm [$net getBTerms] {$bterm getName}]
-    foreach iterm [$net getITerms] {
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    return [lsort $pins]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set pins_before [$net getName] [net_pins $net]
-    }
-}
-set places_before [dict create]
-foreach inst [$block getInsts] {
-    dict set places_before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
-}
-
-# The global router takes the saved guides as the route of every net, as
-# the route stages left it, and from here on follows the nets that change.
-set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
-global_route -start_incremental
-
-# Changed nets are read at placement's estimate, the rest from the file.
-estimate_parasitics -placement
-foreach timing_corner $corners {
-    read_spef -corner $timing_corner $build/close_eco.spef
-}
+# nets whose wires no longer fit them; the global router takes the saved
+# guides as the route of every net, as the route stages left it, and from
+# here on follows the nets that change, which are read at placement's
+# estimate, the rest from the file (flow/reroute.tcl).
+reroute_start $build/close_eco.spef
 
 # ---------------------------------------------------------------------------
 # Slew, capacitance and clock pins
@@ -328,38 +304,9 @@ puts "fix: $dangling cells without signal nets removed"
 # their wires and get new guides from the global router.
 eco_legalize
 check_placement -verbose
-set moved {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $places_before $name] ||
-        [dict get $places_before $name] ne [list {*}[$inst getLocation] [$inst getOrient]] ||
-        [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-        lappend moved $inst
-    }
-}
-set rerouted [dict create]
-foreach inst $moved {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set rerouted [$net getName] $net
-        }
-    }
-}
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
-        dict set rerouted $name $net
-    }
-}
-set destroyed 0
-dict for {name net} $rerouted {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-    }
-}
+set moved [reroute_moved]
+set rerouted [reroute_nets $moved]
+set destroyed [reroute_destroy $rerouted]
 puts "fix: [llength $moved] cells new, resized or moved; [dict size $rerouted] nets to route again, $destroyed wires taken off"
 
 global_route -end_incremental -allow_congestion \
@@ -415,12 +362,7 @@ spine_trunk_guides
 # other wires left the first detailed pass of R11a with over 680,000
 # violations at a fifth of the die, as on R08e (X08, X09); laid again on
 # their saved guides, the nets keep their global route.
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {![$net isSpecial] && $wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
+reroute_all
 detailed_route \
     -output_drc $build/fix_drc.rpt \
     -drc_report_iter_step 10 \

@@ -100,12 +100,13 @@ proc hold_cell_swaps {candidates floor} {
 # leaf buffer (one that clocks registers, no trim) below the same clock
 # gate whose output arrives within window ps of its own leaf's at SS and
 # FF and stands within reach um of the register, less than half as far
-# as its own leaf. Where there is none, a BUFx4f beside the register
-# drives its clock pin from its leaf's net, about 17 ps later at SS. On R11e u_back.u_drain.u_queue.out_beat[257]
+# as its own leaf. Where there is none, a BUFx4f beside the register,
+# named prefix_N, drives its clock pin from its leaf's net, about 17 ps
+# later at SS. On R11e u_back.u_drain.u_queue.out_beat[257]
 # stood 38 um across and 38 um up from its leaf's BUFx16f, among whose
 # other loads it was the only far one, and read 92.3 ps at TT against
 # 60 ps (S23).
-proc far_sink_moves {limit window reach} {
+proc far_sink_moves {limit window reach {prefix fix_clock_sink}} {
     set block [ord::get_db_block]
     set leaves [dict create]
     foreach inst [$block getInsts] {
@@ -170,7 +171,7 @@ proc far_sink_moves {limit window reach} {
             }
         }
         if {$best eq ""} {
-            set name fix_clock_sink_$moved
+            set name ${prefix}_$moved
             puts [format "fix: %s (%.1f ps of clock slew at SS) has no other leaf in reach and takes %s, a BUFx4f beside it" \
                 [$inst getName] [get_property $pin slew_max] $name]
             set block  [ord::get_db_block]
@@ -442,6 +443,31 @@ proc add_trims {feed count x y prefix first} {
     return $feed
 }
 
+# A register's worst setup slack on its outputs (the paths it launches),
+# worst hold slack on its outputs and worst setup slack on its data
+# inputs, as {launch hold setup}
+proc register_slacks {inst} {
+    set launch 1e9
+    set hold 1e9
+    set setup 1e9
+    foreach term [$inst getITerms] {
+        if {[[$term getMTerm] getSigType] in {POWER GROUND} || [$term getNet] eq "NULL"} {
+            continue
+        }
+        set pin [sta::find_pin [$inst getName]/[[$term getMTerm] getName]]
+        if {$pin eq "NULL" || $pin eq "" || [get_property $pin is_clock]} {
+            continue
+        }
+        if {[get_property $pin direction] eq "output"} {
+            set launch [expr {min($launch, [pin_slack $pin slack_max])}]
+            set hold   [expr {min($hold, [pin_slack $pin slack_min])}]
+        } else {
+            set setup  [expr {min($setup, [pin_slack $pin slack_max])}]
+        }
+    }
+    return [list $launch $hold $setup]
+}
+
 # ---------------------------------------------------------------------------
 # Later capture for leaves with setup to spare after them
 # ---------------------------------------------------------------------------
@@ -490,21 +516,9 @@ proc capture_trims {most margin} {
                 set fits 0
                 break
             }
-            foreach term [$inst getITerms] {
-                if {[[$term getMTerm] getSigType] in {POWER GROUND}} {
-                    continue
-                }
-                set pin [sta::find_pin [$inst getName]/[[$term getMTerm] getName]]
-                if {$pin eq "NULL" || $pin eq ""} {
-                    continue
-                }
-                set slack [pin_slack $pin slack_max]
-                if {[get_property $pin direction] eq "output"} {
-                    set launch [expr {min($launch, $slack)}]
-                } elseif {![get_property $pin is_clock]} {
-                    set setup [expr {min($setup, $slack)}]
-                }
-            }
+            lassign [register_slacks $inst] register_launch - register_setup
+            set launch [expr {min($launch, $register_launch)}]
+            set setup  [expr {min($setup, $register_setup)}]
         }
         if {!$fits || $setup >= 0.0} {
             continue

@@ -67,6 +67,13 @@ E15    gemm_engine placement    -32.9     -50.5        ..       ..       ..     
 C15    gemm_engine clock tree   -102.8    -6,047.8     -5.5     ..       ..     E15 placement
 R09    gemm_engine routing      -130.8    -19,616.6    -54.0    ..       1,238  three passes, placement RC
 R09e   gemm_engine final        -113.4    -19,637.0    -34.4    ..       44     ECO on R09, extracted, 75.5%
+T08    gemm_tile   final        +8.0      0            6.4      ..       ..     make build from 1f61fec, as T07
+E16    gemm_engine placement    -6.9      -59.4        8.9      ..       ..     make build from 1f61fec
+C16    gemm_engine clock tree   -53.5     -3,002.4     -5.7     ..       ..     E16 placement
+R13    gemm_engine routing      -107.6    -25,541.8    -63.6    ..       1,300  C16 tree
+R13e   gemm_engine ECO          -68.8     -9,324.8     -12.2    ..       79     own estimate, hold worst of SS, FF
+R13c   gemm_engine closing ECO  -108.3    -6,188.5     0.0      ..       0      own estimate, hold worst of SS, FF
+R13f   gemm_engine final        -71.8     -2,431.3     -5.0     ..       2      fix stage, hold -26.4 at SS, 75.8%
 ====== =========== ============ ========= ============ ======== ======== ====== =================
 
 Function runs are listed in the following table.
@@ -322,4 +329,22 @@ F17    flat_timing  clock part on R12d: insertion 686.6 ps and skew      engine-
 A07    abutted_nets engine R12d: no unwired net, 5,572 wired pairs,      engine-fix-repairs.rst
                     passes
 K12    scan_shift   engine R12d: 16 chains pass                          engine-fix-repairs.rst
+B03    bench        registers on 90e0378 fails: a SHIFT write held over  engine-clean-build.rst
+                    a drain completes 115 cycles after the next job's
+                    token
+B04    bench        1f61fec: design, bench (12 runs), coverage and       engine-clean-build.rst
+                    mutants pass
+S27    gemm_tile    full sign-off of T08: SIGNOFF PASS, 27 checks        engine-clean-build.rst
+S28    gemm_engine  full sign-off of R13f with --record: SIGNOFF FAIL,   engine-clean-build.rst
+                    25 checks pass; routing fails on two M3 spacing
+                    markers; slack, clocks, electrical open
+A08    abutted_nets engine R13f: no unwired net, 5,572 wired pairs,      engine-clean-build.rst
+                    passes
+K13    scan_shift   engine R13f: 16 chains pass                          engine-clean-build.rst
+F18    flat_timing  timing part on R13f: views up to 114.6 ps from flat  engine-clean-build.rst
+                    at SS, 97.8 ps at TT, 76.9 ps at FF, fails
+F19    flat_timing  clock part on R13f: insertion 653.4 ps at SS fails;  engine-clean-build.rst
+                    skew 92.6, 63.3 and 58.9 ps at SS, TT, FF
+L02    floorplan    engine E16: fails spine_crossings (1,206) and        engine-clean-build.rst
+                    scan_chains (475 to 491 flops)
 ====== ============ ==================================================== ===========================
