@@ -489,7 +489,17 @@ clock of each SRAM whose write inputs miss setup by trims ahead of a
 copy of its clock buffer that drives the write clock pin alone, as far
 as the hold of its write inputs allows, while the read clock keeps its
 buffer; gives the clock nets that run straight up the spine straight
-guides on M5; and lays every wire again on the kept global route. The
+guides on M5; and lays every wire again on the kept global route. A mend
+stage then reads the fix stage's wires extracted, whose timing at SS and
+FF equals sign-off's, and times each change there at once: register pins
+short of hold get delay cells as in the fix stage; a register that
+launches a path short of setup from behind a leaf with trims ahead of it,
+on no port path, takes a buffer beside it fed from the net ahead of as
+many trims as close its miss, where its launched paths keep 10 ps of hold
+and its inputs 10 ps of setup; and register clock pins over 60 ps of slew
+at SS move to a nearer leaf or take a buffer of their own. It gives the
+changed nets and those of the fix stage's detailed-route markers a new
+global route and lays every wire again. The
 tiles' and SRAMs' clock pins hang straight from their branch buffers: the tree
 stage's leaf-slew splits leave them out, since a split buffer for a tile
 pin can only stand beside the tile.

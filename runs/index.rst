@@ -74,6 +74,7 @@ R13    gemm_engine routing      -107.6    -25,541.8    -63.6    ..       1,300  
 R13e   gemm_engine ECO          -68.8     -9,324.8     -12.2    ..       79     own estimate, hold worst of SS, FF
 R13c   gemm_engine closing ECO  -108.3    -6,188.5     0.0      ..       0      own estimate, hold worst of SS, FF
 R13f   gemm_engine final        -71.8     -2,431.3     -5.0     ..       2      fix stage, hold -26.4 at SS, 75.8%
+R14    gemm_engine final        -50.3     -862.7       -6.2     ..       0      mend stage on a rerun of R13f's fix, 75.8%
 ====== =========== ============ ========= ============ ======== ======== ====== =================
 
 Function runs are listed in the following table.
@@ -347,4 +348,19 @@ F19    flat_timing  clock part on R13f: insertion 653.4 ps at SS fails;  engine-
                     skew 92.6, 63.3 and 58.9 ps at SS, TT, FF
 L02    floorplan    engine E16: fails spine_crossings (1,206) and        engine-clean-build.rst
                     scan_chains (475 to 491 flops)
+S29    gemm_engine  full sign-off of R13f with item rows: SIGNOFF OPEN,  engine-mend.rst
+                    25 checks pass; routing, slack, clocks, electrical
+                    open
+R14a   gemm_engine  mend stage on R13f's fix database: setup -44.7 ps,   engine-mend.rst
+                    hold -5.9 ps before routing; detailed route keeping
+                    the other wires stopped (checkConnectivity break)
+S30    gemm_engine  full sign-off of R14 with --record: SIGNOFF OPEN,    engine-mend.rst
+                    27 checks pass; slack and electrical open
+A09    abutted_nets engine R14: no unwired net, 5,572 wired pairs,       engine-mend.rst
+                    passes
+K14    scan_shift   engine R14: 16 chains pass                           engine-mend.rst
+F20    flat_timing  timing part on R14: views up to 114.6 ps from flat   engine-mend.rst
+                    at SS, 97.8 ps at TT, 76.9 ps at FF, fails
+F21    flat_timing  clock part on R14: insertion 654.4 ps at SS fails;   engine-mend.rst
+                    skew 94.5, 66.0 and 60.6 ps at SS, TT, FF
 ====== ============ ==================================================== ===========================
