@@ -69,7 +69,7 @@ measured figure and the run that gave it.
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 833.3 ps, setup slack >= 0 | +8.0 ps (T08, S27) | -49.9 ps at SS (-43.7 ps at registers), +40.2 ps at TT, +92.1 ps at FF (R14, S30) |
 | Hold | slack >= 0 with 8 ps uncertainty | +6.4 ps at FF (T08, S27) | -6.5 ps at FF, +6.4 ps at TT, +3.8 ps at SS (R14, S30) |
-| Throughput | >= 0.99 token rows per cycle | 1.0 in the engine bench (S27) | 1.0 (engine bench, S30) |
+| Throughput | >= 0.99 token rows per cycle | 1.0 in its bench (S27) | 1.0 (engine bench, S30) |
 | Clock insertion | <= 350 ps tile, <= 595 ps engine | 187 ps at SS (S02); 212.8 ps at SS inside the engine R14 (F21) | 483.1 to 654.4 ps at SS, over the limit; 378.8 to 502.9 ps at TT, 316.2 to 423.9 ps at FF on R14 (F21) |
 | Clock skew | <= 80 ps tile, <= 100 ps engine | 17.9 ps (S02); 16.4 ps at SS inside the engine R14 (F21) | 94.5 ps at SS, 66.0 ps at TT, 60.6 ps at FF on R14 (F21) |
 | Static IR drop | 1.0% tile, 2.0% engine | 0.15% (S02) | 1.33%, 280.7 mW (R14, S30) |
@@ -78,7 +78,7 @@ measured figure and the run that gave it.
 | Tile Liberty against flat timing | within 10 ps at SS, TT, FF | up to 114.6 ps (SS), 97.8 ps (TT) and 76.9 ps (FF) apart on the engine R14 (F20) | up to 114.6 ps (SS), 97.8 ps (TT) and 76.9 ps (FF) apart on the engine R14 (F20) |
 | Layers | tile M1-M6, engine M1-M7, M8-M9 power | routing check passes (S27) | routing check passes (R14, S30) |
 | DRC and LVS | no error beyond a stock block's | 0 and pass (S27) | no detailed-route violation; routing and LVS pass, no deck violation beyond a stock block's in 234 of 1,170 windows (R14, S30) |
-| Cells | about 27,000 per tile, 18,000 at the top | 17,161 synthesized (T02) | 34,709 synthesized (E16), 58,217 placed (R14) |
+| Cells | about 27,000 per tile, 18,000 at the top | 17,161 synthesized (T02) | 34,709 synthesized (E16), 58,217 in the final layout without taps and fill (R14) |
 
 The tile synthesizes to fewer cells than planned at the largest accepted
 `COLS` of 8, because the kit's XOR and majority cells are large. Its area of
