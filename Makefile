@@ -10,12 +10,19 @@ NUM_THREADS ?= 8
 FLOW_HOME   ?= /opt/orfs/flow
 BUILD       := build
 
+# The stages of each level run on a fixed thread count, whatever
+# NUM_THREADS says, so that a build repeats the layouts that runs/ records.
+# NUM_THREADS sets the threads of the checks only.
+gemm_tile_THREADS   := 8
+gemm_engine_THREADS := 12
+
 export NUM_THREADS
 export FLOW_HOME
 export TMPDIR := /tmp
 
 YOSYS    := yosys -q
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
+openroad_at = openroad -no_init -no_splash -exit -threads $(1)
 GUI      := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui
 KLAYOUT  := klayout -b
 
@@ -140,11 +147,11 @@ $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.odb flow/image.tcl
 
 endef
 
-# Runs one OpenROAD stage script, keeping its log beside its database and
-# showing the end of the log when it fails.
+# Runs one OpenROAD stage script on its level's thread count, keeping its
+# log beside its database and showing the end of the log when it fails.
 define run_openroad
 @echo "== $(1) $(2)"
-@DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(OPENROAD) -log $(BUILD)/$(1)/$(2).log flow/$(2).tcl > /dev/null \
+@DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NUM_THREADS=$($(1)_THREADS) $(call openroad_at,$($(1)_THREADS)) -log $(BUILD)/$(1)/$(2).log flow/$(2).tcl > /dev/null \
     || { tail -n 30 $(BUILD)/$(1)/$(2).log; exit 1; }
 @grep -h "^\(global_place\|place\|cts\|route\|final\) *wns" $(BUILD)/$(1)/$(2).log || true
 endef
@@ -171,7 +178,7 @@ $(BUILD)/gemm_engine/eco.odb: $(BUILD)/gemm_engine/eco.inputs
 # The closing ECO repairs on the ECO's extracted wires, repeats the vector
 # bus in the spine across the tiles' M6 and routes the engine again; the
 # finish stage starts from its database.
-$(BUILD)/gemm_engine/close.inputs: $(BUILD)/gemm_engine/eco.odb FORCE
+$(BUILD)/gemm_engine/close.inputs: $(BUILD)/gemm_engine/eco.odb $(BUILD)/gemm_tile/views/gemm_tile_route.lef FORCE
 	@scripts/stamp.sh $@ $< $(call setup_files,gemm_engine) flow/engine_close.tcl flow/eco.tcl flow/clock_leaves.tcl flow/close_repairs.tcl flow/bus_guides.tcl flow/spef_pins.py \
 	    $(BUILD)/gemm_tile/views/gemm_tile_route.lef
 
@@ -255,8 +262,8 @@ $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views.inputs
 	@mkdir -p $$(@D)
 	@for corner in $(VIEW_CORNERS); do \
 	    echo "== $(1) views $$$$corner"; \
-	    CORNER=$$$$corner DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) \
-	        $(OPENROAD) -log $(BUILD)/$(1)/views_$$$$corner.log flow/abstract.tcl > /dev/null \
+	    CORNER=$$$$corner DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NUM_THREADS=$($(1)_THREADS) \
+	        $(call openroad_at,$($(1)_THREADS)) -log $(BUILD)/$(1)/views_$$$$corner.log flow/abstract.tcl > /dev/null \
 	        || { tail -n 30 $(BUILD)/$(1)/views_$$$$corner.log; exit 1; }; \
 	done
 

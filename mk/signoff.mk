@@ -14,7 +14,13 @@ signoff: signoff-tile signoff-engine engine-views check-reset-x check-floorplan 
 signoff-tile: $(BUILD)/gemm_tile/final.gds $(BUILD)/gemm_tile/views/gemm_tile.lef
 	signoff run signoff/gemm_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/gemm_tile
 
-signoff-engine: $(BUILD)/gemm_engine/final.gds $(BUILD)/gemm_tile/views/gemm_tile_route.lef
+# The engine's sign-off reads the tile's report, which signoff-tile writes
+# and this rule writes where it is missing.
+$(BUILD)/signoff/gemm_tile/report.json: $(BUILD)/gemm_tile/final.gds $(BUILD)/gemm_tile/views/gemm_tile.lef
+	signoff run signoff/gemm_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/gemm_tile
+
+signoff-engine: $(BUILD)/gemm_engine/final.gds $(BUILD)/gemm_tile/views/gemm_tile_route.lef \
+                $(BUILD)/signoff/gemm_tile/report.json
 	signoff run signoff/gemm_engine.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/gemm_engine
 
 # ---------------------------------------------------------------------------
