@@ -56,14 +56,14 @@ chains run from ``scan_in`` to ``scan_out``.
 ========
 
 The die balances its clock tree against the figures in the following table,
-which the routed engine R14 gives (F21).
+which the routed engine R15 gives (F23).
 
 ======== ===================== ========== ========================================
 Clock    Pin                   Period     Insertion from the pin
 ======== ===================== ========== ========================================
-clk      south edge, at spine  833.3 ps   483.1 to 654.4 ps to the registers at
-                                          SS, 378.8 to 502.9 ps at TT, 316.2 to
-                                          423.9 ps at FF
+clk      south edge, at spine  833.3 ps   488.0 to 669.3 ps to the registers at
+                                          SS, 377.2 to 509.0 ps at TT, 316.2 to
+                                          428.3 ps at FF
 pclk     east edge             10 ns      no balancing needed (APB budgets of half
                                           the period)
 ======== ===================== ========== ========================================

@@ -75,6 +75,10 @@ R13e   gemm_engine ECO          -68.8     -9,324.8     -12.2    ..       79     
 R13c   gemm_engine closing ECO  -108.3    -6,188.5     0.0      ..       0      own estimate, hold worst of SS, FF
 R13f   gemm_engine final        -71.8     -2,431.3     -5.0     ..       2      fix stage, hold -26.4 at SS, 75.8%
 R14    gemm_engine final        -50.3     -862.7       -6.2     ..       0      mend stage on a rerun of R13f's fix, 75.8%
+T09    gemm_tile   final        +8.0      0            6.4      ..       ..     make -k signoff from 2978f0a, as T08
+E17    gemm_engine placement    -4.1      -18.8        10.0     ..       ..     make -k signoff from 2978f0a
+C17    gemm_engine clock tree   -51.2     -7,004.5     -6.8     ..       ..     E17 placement
+R15    gemm_engine final        -72.4     -3,646.9     -12.7    ..       0      make -k signoff, hold -19.8 at SS, 75.8%
 ====== =========== ============ ========= ============ ======== ======== ====== =================
 
 Function runs are listed in the following table.
@@ -363,4 +367,23 @@ F20    flat_timing  timing part on R14: views up to 114.6 ps from flat   engine-
                     at SS, 97.8 ps at TT, 76.9 ps at FF, fails
 F21    flat_timing  clock part on R14: insertion 654.4 ps at SS fails;   engine-mend.rst
                     skew 94.5, 66.0 and 60.6 ps at SS, TT, FF
+S31    gemm_tile    full sign-off of T09 in make -k signoff: SIGNOFF     make-signoff.rst
+                    PASS, 26 checks (lock not applicable outside the
+                    working checkout)
+S32    gemm_engine  full sign-off of R15 in make -k signoff: SIGNOFF     make-signoff.rst
+                    FAIL, 25 checks pass; hold at SS and clock slew at
+                    TT without a pending row, the output setup row over
+                    nothing, setup off its record
+S33    gemm_engine  full sign-off of R15 with --record and R15's pending make-signoff.rst
+                    rows: SIGNOFF OPEN, 26 checks pass; slack, clocks,
+                    electrical open
+A10    abutted_nets engine R15: no unwired net, 5,572 wired pairs,       make-signoff.rst
+                    passes
+K15    scan_shift   tile 4 chains and engine R15 16 chains pass          make-signoff.rst
+F22    flat_timing  timing part on R15: views up to 95.1 ps from flat at make-signoff.rst
+                    SS, 76.1 ps at TT, 59.2 ps at FF, fails
+F23    flat_timing  clock part on R15: insertion 669.3 ps and skew 108.5 make-signoff.rst
+                    ps at SS fail; TT and FF pass
+L03    floorplan    engine E17: fails spine_crossings (1,206) and        make-signoff.rst
+                    scan_chains (475 to 491 flops)
 ====== ============ ==================================================== ===========================

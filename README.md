@@ -9,26 +9,37 @@ accumulators, the requantizing drain, the APB configuration port and the
 pass-through spine of the vector unit's bus. The engine performs 512 base and
 64 adapter multiply-accumulates per cycle.
 
-![Routed engine gemm_engine, run R14](doc/images/engine_final.png) ![Placed engine gemm_engine, run E11](doc/images/engine_place.png) ![Routed tile gemm_tile, run T05](doc/images/tile_final.png)
+![Routed engine gemm_engine, run R15](doc/images/engine_final.png) ![Placed engine gemm_engine, run E11](doc/images/engine_place.png) ![Routed tile gemm_tile, run T05](doc/images/tile_final.png)
 
 **Status: the tile is signed off, the engine is not.** Both levels are built
-by make from the committed scripts. The tile (T08) gives SIGNOFF PASS in its
-full sign-off S27. The engine's layout R14 was built by make alone: from an
-empty build folder at commit 1f61fec through the closing ECO
-(`runs/engine-clean-build.rst`), and from the fix stage onward at commit
-2ac04f5, which adds the mend stage (`runs/engine-mend.rst`). At SS it reads
-setup -49.9 ps (at the res_tvalid output; -43.7 ps at registers) and hold
-+3.8 ps, at TT +40.2 ps and +6.4 ps, at FF +92.1 ps and -6.5 ps. Its full
-sign-off S30 (`--record`) ended in SIGNOFF OPEN with 27 checks passed,
-routing, clocks, DRC, LVS and IR drop among them; slack (85 register
-endpoints and two outputs short of setup at SS, one register short of hold
-at FF) and electrical (51 vector bus pins over the slew limit at SS) stay
-open. The project's own checks on R14: abutted nets (A09) and scan shift
-(K14) pass; flat timing against the tile views fails (114.6 ps at SS, F20),
-the engine clock fails insertion at SS (654.4 ps against 595 ps, F21) and
-passes skew at every corner, and the floorplan check fails two items on the
-placement E16 (L02). Every miss is a row of `signoff/pending`, keyed by its
-check and item where sign-off names one.
+by make from the committed scripts: `make -k signoff` in a clean clone of
+commit 2978f0a with an empty build folder built the tile T09 and the
+engine's layout R15, signed both off, wrote the views and ran the own
+checks in 283 minutes (`runs/make-signoff.rst`). The tile gives SIGNOFF PASS
+(S31, the figures of S27). R15 reads setup -71.8 ps at SS (at registers,
+act_valid to status_passes[15]; the outputs meet), +73.7 ps at TT and
++131.2 ps at FF, and hold -19.8 ps at SS, +8.2 ps at TT and -12.7 ps at
+FF. Its full sign-off S33 (`--record`) ended in SIGNOFF OPEN with
+26 checks passed, routing, DRC, LVS and IR drop among them; slack
+(279 register endpoints short of setup at SS, 36 short of hold at SS and 9
+at FF), clocks (3 clock pins over the slew limit at TT) and electrical (52
+pins over the slew limit at SS, most on the vector bus) stay open. The
+run's own sign-off S32, made before the pending rows named R15's misses,
+ended in SIGNOFF FAIL on those rows and on the recorded figures of R14.
+The project's own checks on R15: abutted nets (A10) and scan shift (K15)
+pass; flat timing against the tile views fails (95.1 ps at SS, F22), the
+engine clock fails insertion and skew at SS (669.3 ps against 595 ps and
+108.5 ps against 100 ps, F23) and passes both at TT and FF, and the
+floorplan check fails two items on the placement E17 (L03). Every miss is
+a row of `signoff/pending`, keyed by its check and item where sign-off
+names one.
+
+The flow repeats itself on one machine, but not across machines: from the
+same inputs and on the same 12 threads, an earlier machine of this kind
+placed the engine as E16 and built R14 (setup -49.9 ps and hold -6.5 ps in
+its sign-off S30, `runs/engine-mend.rst`), and this one places it as E17,
+whose placement a second run repeated byte for byte. The cause was not
+found.
 
 The engine's flow runs these stages, each saving its database under
 `build/gemm_engine`: synthesis, floorplan, power grid, global and detailed
@@ -51,9 +62,9 @@ keep the other nets' guides and lay every wire again.
 
 Engine timing rests on the kit's typical-only SRAM Liberty views, derated
 by 10%, so the engine figures are estimates. Runs are listed in
-`runs/index.rst`, with records beside it; the earlier engine layouts (R03
-to R12d) were built in steps, partly from scripts that were changed after
-they ran, and are described in their records only.
+`runs/index.rst`, with records beside it. The earlier engine layouts (R03
+to R14) are described in their records only; R03 to R12d were built in
+steps, partly from scripts that were changed after they ran.
 
 The RTL is frozen at commit a7cbe71, with one later change at commit
 1f61fec (STATUS.DRAIN ends once the drain has read every token), made for
@@ -67,18 +78,18 @@ measured figure and the run that gave it.
 
 | Target | Specification | gemm_tile | gemm_engine |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833.3 ps, setup slack >= 0 | +8.0 ps (T08, S27) | -49.9 ps at SS (-43.7 ps at registers), +40.2 ps at TT, +92.1 ps at FF (R14, S30) |
-| Hold | slack >= 0 with 8 ps uncertainty | +6.4 ps at FF (T08, S27) | -6.5 ps at FF, +6.4 ps at TT, +3.8 ps at SS (R14, S30) |
-| Throughput | >= 0.99 token rows per cycle | 1.0 in its bench (S27) | 1.0 (engine bench, S30) |
-| Clock insertion | <= 350 ps tile, <= 595 ps engine | 187 ps at SS (S02); 212.8 ps at SS inside the engine R14 (F21) | 483.1 to 654.4 ps at SS, over the limit; 378.8 to 502.9 ps at TT, 316.2 to 423.9 ps at FF on R14 (F21) |
-| Clock skew | <= 80 ps tile, <= 100 ps engine | 17.9 ps (S02); 16.4 ps at SS inside the engine R14 (F21) | 94.5 ps at SS, 66.0 ps at TT, 60.6 ps at FF on R14 (F21) |
-| Static IR drop | 1.0% tile, 2.0% engine | 0.15% (S02) | 1.33%, 280.7 mW (R14, S30) |
-| SLVT share | <= 28% of cells | 12.2% (T05) | 18.3% (R14) |
-| Outline | tile near square at 60%, engine rectangle with channels <= 10 um | 63.9 x 69.1 um, 62.5% placed (T02), 69.3% routed (T05) | 297.2 x 384.8 um, spine 8.64 um (E16), 75.8% (R14) |
-| Tile Liberty against flat timing | within 10 ps at SS, TT, FF | up to 114.6 ps (SS), 97.8 ps (TT) and 76.9 ps (FF) apart on the engine R14 (F20) | up to 114.6 ps (SS), 97.8 ps (TT) and 76.9 ps (FF) apart on the engine R14 (F20) |
-| Layers | tile M1-M6, engine M1-M7, M8-M9 power | routing check passes (S27) | routing check passes (R14, S30) |
-| DRC and LVS | no error beyond a stock block's | 0 and pass (S27) | no detailed-route violation; routing and LVS pass, no deck violation beyond a stock block's in 234 of 1,170 windows (R14, S30) |
-| Cells | about 27,000 per tile, 18,000 at the top | 17,161 synthesized (T02) | 34,709 synthesized (E16), 58,217 in the final layout without taps and fill (R14) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833.3 ps, setup slack >= 0 | +8.0 ps (T09, S31) | -71.8 ps at SS (at registers; the outputs meet), +73.7 ps at TT, +131.2 ps at FF (R15, S32) |
+| Hold | slack >= 0 with 8 ps uncertainty | +6.4 ps at FF (T09, S31) | -12.7 ps at FF, +8.2 ps at TT, -19.8 ps at SS (R15, S32) |
+| Throughput | >= 0.99 token rows per cycle | 1.0 in its bench (S31) | 1.0 (engine bench, S32) |
+| Clock insertion | <= 350 ps tile, <= 595 ps engine | 187 ps at SS (S02); 212.8 ps at SS inside the engine R15 (F23) | 488.0 to 669.3 ps at SS, over the limit; 377.2 to 509.0 ps at TT, 316.2 to 428.3 ps at FF on R15 (F23) |
+| Clock skew | <= 80 ps tile, <= 100 ps engine | 17.9 ps (S02); 16.4 ps at SS inside the engine R15 (F23) | 108.5 ps at SS, over the limit; 76.6 ps at TT, 66.7 ps at FF on R15 (F23) |
+| Static IR drop | 1.0% tile, 2.0% engine | 0.15% (S02) | 1.33%, 280.2 mW (R15, S32) |
+| SLVT share | <= 28% of cells | 12.2% (T05) | 16.6% (R15) |
+| Outline | tile near square at 60%, engine rectangle with channels <= 10 um | 63.9 x 69.1 um, 62.5% placed (T02), 69.3% routed (T05) | 297.2 x 384.8 um, spine 8.64 um (E17), 75.8% (R15) |
+| Tile Liberty against flat timing | within 10 ps at SS, TT, FF | up to 95.1 ps (SS), 76.1 ps (TT) and 59.2 ps (FF) apart on the engine R15 (F22) | up to 95.1 ps (SS), 76.1 ps (TT) and 59.2 ps (FF) apart on the engine R15 (F22) |
+| Layers | tile M1-M6, engine M1-M7, M8-M9 power | routing check passes (S31) | routing check passes (R15, S32) |
+| DRC and LVS | no error beyond a stock block's | 0 and pass (S31) | no detailed-route violation; routing and LVS pass, no deck violation beyond a stock block's in 234 of 1,170 windows (R15, S32) |
+| Cells | about 27,000 per tile, 18,000 at the top | 17,161 synthesized (T02) | 34,709 synthesized (E17), 58,949 in the final layout without taps and fill (R15) |
 
 The tile synthesizes to fewer cells than planned at the largest accepted
 `COLS` of 8, because the kit's XOR and majority cells are large. Its area of
@@ -94,12 +105,12 @@ bad case under `tests/cases/` on which it was seen to fail.
 
 | Check | Script | State |
 |---|---|---|
-| Four-state reset simulation (Icarus): no control output unknown after reset | `scripts/reset_x.sh` | passes on 1f61fec; fails as it must on `tests/cases/reset_x_bad.patch` |
-| Floorplan, pins, twins, channels, macro orientation, layers, scan chains | `scripts/check_floorplan.tcl` | passes on the tile (T02); on the engine's placement E16 (L02) it fails spine_crossings (1,206 connections against 4 x 173 tile signals and 513 bus wires, the test_mode port's buffer tree in the spine) and scan_chains (chains of 475 to 491 flops against an equal share of 490); fails as it must on `tests/cases/check_floorplan_bad.tcl` |
-| Scan shift simulation through every chain, lockup latches included | `scripts/scan_shift.sh` | passes on the routed tile (4 chains) and the routed engine R14 (16 chains, K14); fails as it must on `tests/cases/scan_shift_bad.tcl` and on `tests/cases/scan_shift_lockup_bad.tcl` (K06) |
-| Every signal net wired, the nets between abutted tile pins included | `scripts/abutted_nets.tcl` | passes on R14: no unwired signal net, 5,572 wired abutted tile pin pairs (A09); fails as it must on `tests/cases/abutted_nets_bad.tcl` (A04) |
-| Flat timing of the assembled array against the tile's Liberty | `scripts/flat_timing.sh` | fails: the views lie up to 114.6 ps from flat timing on the routed engine R14 (F20), where flat timing reads setup -80.5 ps and hold -7.9 ps at SS; fails as it must on `tests/cases/flat_timing_bad.awk` |
-| Clock insertion and skew of both levels | `scripts/clock_report.tcl` through `scripts/flat_timing.sh` | the tile inside the engine passes (212.8 ps and 16.4 ps at SS); on R14 (F21) the engine fails insertion at SS (654.4 ps over 595 ps) and passes skew at every corner (94.5, 66.0 and 60.6 ps); fails as it must on `tests/cases/clock_report_bad.awk` |
+| Four-state reset simulation (Icarus): no control output unknown after reset | `scripts/reset_x.sh` | passes on 2978f0a (in `make -k signoff`, `runs/make-signoff.rst`); fails as it must on `tests/cases/reset_x_bad.patch` |
+| Floorplan, pins, twins, channels, macro orientation, layers, scan chains | `scripts/check_floorplan.tcl` | passes on the tile (T02, and T09); on the engine's placement E17 (L03) it fails spine_crossings (1,206 connections against 4 x 173 tile signals and 513 bus wires, the test_mode port's buffer tree in the spine) and scan_chains (chains of 475 to 491 flops against an equal share of 490); fails as it must on `tests/cases/check_floorplan_bad.tcl` |
+| Scan shift simulation through every chain, lockup latches included | `scripts/scan_shift.sh` | passes on the routed tile (4 chains) and the routed engine R15 (16 chains, K15); fails as it must on `tests/cases/scan_shift_bad.tcl` and on `tests/cases/scan_shift_lockup_bad.tcl` (K06) |
+| Every signal net wired, the nets between abutted tile pins included | `scripts/abutted_nets.tcl` | passes on R15: no unwired signal net, 5,572 wired abutted tile pin pairs (A10); fails as it must on `tests/cases/abutted_nets_bad.tcl` (A04) |
+| Flat timing of the assembled array against the tile's Liberty | `scripts/flat_timing.sh` | fails: the views lie up to 95.1 ps from flat timing on the routed engine R15 (F22), where flat timing reads setup -85.8 ps and hold -19.8 ps at SS; fails as it must on `tests/cases/flat_timing_bad.awk` |
+| Clock insertion and skew of both levels | `scripts/clock_report.tcl` through `scripts/flat_timing.sh` | the tile inside the engine passes (212.8 ps and 16.4 ps at SS); on R15 (F23) the engine fails insertion and skew at SS (669.3 ps over 595 ps, 108.5 ps over 100 ps) and passes both at TT and FF (skew 76.6 and 66.7 ps); fails as it must on `tests/cases/clock_report_bad.awk` |
 
 ## Repository
 
@@ -139,3 +150,11 @@ checkout:
 | `make engine-close`  | the closing ECO on the engine's ECO database: repairs, bus repeaters, the last route |
 | `make engine-fix`    | the fix stage on the closing ECO's database: slew, clock leaf and SRAM write clock repairs, every wire laid again on the kept global route |
 | `make engine-mend`   | the mend stage on the fix stage's database: hold, earlier launch and clock pin repairs timed on its extracted wires, every wire laid again |
+
+Each level's OpenROAD stages and views run on a fixed number of threads,
+set in the Makefile (8 for the tile, 12 for the engine), whatever
+`NUM_THREADS` says; `NUM_THREADS` sets the threads of the own checks and
+`SIGNOFF_JOBS` (6 by default) the cores of each sign-off run. Sign-off
+writes its reports under `build/signoff/LEVEL`. `make -k signoff` exits
+with status 2 while an own check fails: today flat timing, the engine
+clock and the engine floorplan check (see Own checks).
