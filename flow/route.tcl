@@ -19,7 +19,8 @@ set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 
 set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
 
-pin_access
+# Pin access runs once, before the detailed route, after the last repair
+# (clear_pin_access in flow/setup.tcl)
 global_route -congestion_report_file $build/route_congestion.rpt
 
 estimate_parasitics -global_routing
@@ -62,6 +63,9 @@ check_antennas -report_file $build/route_antennas.rpt
 # Detailed route
 # ---------------------------------------------------------------------------
 
+# The detailed router takes its layers when pin access sets it up
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+pin_access
 detailed_route \
     -output_drc $build/route_drc.rpt \
     -drc_report_iter_step 10 \

@@ -64,12 +64,50 @@ proc load_design {stage} {
         link_design $design
     } else {
         read_db $build/$stage.odb
+        clear_pin_access
     }
     read_sdc constraints/$design.$mode.sdc
     source $platform/setRC.tcl
 
     # Thin cells, scan flops and clock gates stay out of repair.
     set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}]
+}
+
+# Takes the detailed router's pin access off a loaded database: the
+# patterns that each master keeps, each instance's pattern index and each
+# pin's preferred access points. Pin access worked out for a whole
+# database at once gives the same patterns and indices in every run.
+# Worked out again after cells were added or resized in the same session,
+# it gave the new instances' patterns other indices from one run to the
+# next, on one thread too, and the detailed router then laid other wires
+# (runs/repeat.rst). So every stage starts without pin access, and
+# pin_access or detailed_route works it out once, after the stage's last
+# change to the cells.
+proc clear_pin_access {} {
+    set block [ord::get_db_block]
+    set patterns [dict create]
+    foreach inst [$block getInsts] {
+        set index [$inst getPinAccessIdx]
+        if {$index < 0} {
+            continue
+        }
+        set master [$inst getMaster]
+        if {![dict exists $patterns $master] || [dict get $patterns $master] < $index} {
+            dict set patterns $master $index
+        }
+        $inst setPinAccessIdx -1
+    }
+    dict for {master top} $patterns {
+        for {set index 0} {$index <= $top} {incr index} {
+            $master clearPinAccess $index
+        }
+    }
+    foreach iterm [$block getITerms] {
+        $iterm clearPrefAccessPoints
+    }
+    if {[dict size $patterns]} {
+        puts "load_design: pin access of [dict size $patterns] masters cleared"
+    }
 }
 
 # Worst slack, total negative slack and instance count in one log line

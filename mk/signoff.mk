@@ -7,7 +7,7 @@
 # The tile is signed off first, because the engine is built from its views
 # and its sign-off reads the tile's report. The engine's hand-off views come
 # from the same routed database that its sign-off reads.
-signoff: signoff-tile signoff-engine engine-views check-reset-x check-floorplan engine-check-floorplan \
+signoff: signoff-tile signoff-engine engine-views check-reset-x check-floorplan engine-check-floorplan check-repeat \
          check-scan-shift-tile check-scan-shift-engine check-flat-timing check-engine-clock \
          check-abutted-nets
 
@@ -123,3 +123,36 @@ check-abutted-nets-bad: $(BUILD)/gemm_engine/final.odb
 	    && { echo "check-abutted-nets-bad: the check passed a net without its wire"; exit 1; } || true
 	@grep "^FAIL" $(BUILD)/gemm_engine/abutted_nets_bad.log
 	@echo "check-abutted-nets-bad: failed as expected"
+
+# ---------------------------------------------------------------------------
+# Repeatability
+# ---------------------------------------------------------------------------
+
+# Runs one stage twice from the same inputs, side by side, and fails unless
+# the two databases are byte for byte the same (scripts/repeat_stage.sh).
+# By default the tile's route stage from its clock tree; another stage by
+# REPEAT_LEVEL, REPEAT_SCRIPT, REPEAT_OUTPUT and REPEAT_INPUTS, such as
+#   make check-repeat REPEAT_LEVEL=gemm_engine REPEAT_SCRIPT=flow/engine_eco.tcl \
+#        REPEAT_OUTPUT=eco.odb REPEAT_INPUTS=route.odb
+.PHONY: check-repeat check-repeat-bad
+
+REPEAT_LEVEL  ?= gemm_tile
+REPEAT_SCRIPT ?= flow/route.tcl
+REPEAT_OUTPUT ?= route.odb
+REPEAT_INPUTS ?= cts.odb
+
+check-repeat: $(addprefix $(BUILD)/$(REPEAT_LEVEL)/,$(REPEAT_INPUTS))
+	@BUILD=$(BUILD) OPENROAD_AT="$(call openroad_at,$($(REPEAT_LEVEL)_THREADS))" \
+	    scripts/repeat_stage.sh $(REPEAT_LEVEL) $(REPEAT_SCRIPT) $(REPEAT_OUTPUT) $($(REPEAT_LEVEL)_THREADS) \
+	    $(REPEAT_INPUTS)
+
+# The bad case is a stage that moves one cell by a step taken from its
+# process number, so that its two runs write different databases. The
+# check must fail on it, and this target fails if it does not.
+check-repeat-bad: $(BUILD)/gemm_tile/place.odb
+	@BUILD=$(BUILD) OPENROAD_AT="$(call openroad_at,2)" \
+	    scripts/repeat_stage.sh gemm_tile tests/cases/repeat_bad.tcl bad.odb 2 place.odb \
+	    > $(BUILD)/repeat_bad.log 2>&1 \
+	    && { cat $(BUILD)/repeat_bad.log; echo "check-repeat-bad: the check passed two different databases"; exit 1; } || true
+	@grep "FAIL" $(BUILD)/repeat_bad.log
+	@echo "check-repeat-bad: failed as expected"
