@@ -65,7 +65,9 @@ repair_timing -hold -hold_margin 10
 set_dont_use [get_lib_cells HB*]
 
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring: in two runs of the tile's tree stage from one
+# database it mirrored three cells one way in one run and the other way in
+# the other (runs/repeat.rst), so no stage runs it.
 check_placement -verbose
 
 # ---------------------------------------------------------------------------

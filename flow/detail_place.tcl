@@ -16,7 +16,9 @@ set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring: in two runs of the tile's tree stage from one
+# database it mirrored three cells one way in one run and the other way in
+# the other (runs/repeat.rst), so no stage runs it.
 check_placement -verbose
 
 # ---------------------------------------------------------------------------
