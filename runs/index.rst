@@ -79,6 +79,8 @@ T09    gemm_tile   final        +8.0      0            6.4      ..       ..     
 E17    gemm_engine placement    -4.1      -18.8        10.0     ..       ..     make -k signoff from 2978f0a
 C17    gemm_engine clock tree   -51.2     -7,004.5     -6.8     ..       ..     E17 placement
 R15    gemm_engine final        -72.4     -3,646.9     -12.7    ..       0      make -k signoff, hold -19.8 at SS, 75.8%
+T10    gemm_tile   final        +10.4     0            6.1      ..       259    make from 970bd7d, 69.4%
+E18    gemm_engine placement    -43.7     -10,912.6    9.4      ..       ..     make from 970bd7d, T10's views
 ====== =========== ============ ========= ============ ======== ======== ====== =================
 
 Function runs are listed in the following table.
@@ -386,4 +388,42 @@ F23    flat_timing  clock part on R15: insertion 669.3 ps and skew 108.5 make-si
                     ps at SS fail; TT and FF pass
 L03    floorplan    engine E17: fails spine_crossings (1,206) and        make-signoff.rst
                     scan_chains (475 to 491 flops)
+N01    gemm_tile    route stage twice from one cts.odb at d024554: the   repeat.rst
+                    databases part in the repairs, 58 instances by pin
+                    access pattern index
+N02    gemm_tile    pin_access again on N01's two databases: still       repeat.rst
+                    differ; twice on one database: the same
+N03    gemm_tile    N01 with the repairs on one thread: differ           repeat.rst
+N04    gemm_tile    N01 with incremental global route and legalization   repeat.rst
+                    on one thread: differ
+N05    gemm_tile    N01 without address randomization: differ            repeat.rst
+N06    gemm_tile    N01 on one thread from pin access on: differ         repeat.rst
+N07    gemm_tile    N01's databases cleared of pin access, pin access    repeat.rst
+                    and detailed route: the same DEF
+N08    gemm_tile    route stage with pin access after the repairs: the   repeat.rst
+                    same databases up to the detailed route
+Q01    check_repeat tile route stage at d024554: fails (wires differ)    repeat.rst
+Q02    check_repeat tile route stage at 537dbda: passes                  repeat.rst
+Q03    check_repeat bad case tests/cases/repeat_bad.tcl: fails as it     repeat.rst
+                    must
+Q04    check_repeat tile tree stage at 537dbda: fails, three cells       repeat.rst
+                    mirrored differently
+Q05    check_repeat Q04 without optimize_mirroring: passes               repeat.rst
+T10    gemm_tile    make in a clean clone of 970bd7d: place +0.1 ps,     repeat.rst
+                    tree -1.6 ps, route +6.0 ps, final +10.4 ps, hold
+                    +6.1 ps FF
+Q06    check_repeat tile global placement at 970bd7d against the build:  repeat.rst
+                    passes
+Q07    check_repeat tile detailed placement at 970bd7d: passes           repeat.rst
+Q08    check_repeat tile tree stage at 970bd7d: passes                   repeat.rst
+Q09    check_repeat tile route stage at 970bd7d: passes                  repeat.rst
+Q10    check_repeat tile finish stage at 970bd7d: passes                 repeat.rst
+S34    gemm_tile    full sign-off of T10 with --record: SIGNOFF PASS, 26 repeat.rst
+                    checks
+E18    gemm_engine  placement from T10's views at 970bd7d: -43.7 ps, TNS repeat.rst
+                    -10,912.6 ps, 56,245 cells
+Q11    check_repeat engine global placement at 970bd7d against the       repeat.rst
+                    build: passes
+N09    gemm_engine  E18's detailed placement with optimize_mirroring:    repeat.rst
+                    -37.9 ps, TNS -4,373.9 ps
 ====== ============ ==================================================== ===========================

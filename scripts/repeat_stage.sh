@@ -13,8 +13,13 @@
 #
 # The stage runs in two scratch build folders, build/repeat/LEVEL/NAME/run1
 # and run2 (NAME the script's name without .tcl), each with its own copy of
-# the inputs, the two side by side. OPENROAD_AT is the command that the
+# the inputs, the two side by side, and with links to the other levels'
+# build folders beside them. OPENROAD_AT is the command that the
 # Makefile runs a stage with, thread count included.
+#
+# With REPEAT_RUNS=1 the stage runs once, in run1, and its database is
+# compared with the one that the build itself wrote from the same inputs
+# (build/LEVEL/OUTPUT), which halves the cost on a large stage.
 #
 # Exits 0 only if both runs end with status 0 and write databases that are
 # byte for byte the same. A run that fails, a missing input or output, or
@@ -42,8 +47,27 @@ if [ ! -f "$script" ]; then
     exit 1
 fi
 
+runs="run1 run2"
+if [ "${REPEAT_RUNS:-2}" = 1 ]; then
+    runs=run1
+    if [ ! -f "$source_dir/$output" ]; then
+        echo "repeat $level $name: FAIL: no $source_dir/$output to compare with"
+        exit 1
+    fi
+fi
+
 rm -rf "$work"
-for run in run1 run2; do
+mkdir -p "$work"
+# A stage finds the other levels' folders beside its own (the engine takes
+# the tile's views from ../gemm_tile), so they are linked in beside the runs
+for other in "$build"/*/; do
+    other=$(basename "$other")
+    case $other in
+        "$level"|repeat|signoff) ;;
+        *) ln -s "$(cd "$build/$other" && pwd)" "$work/$other" ;;
+    esac
+done
+for run in $runs; do
     mkdir -p "$work/$run"
     for input in "$@"; do
         if [ ! -f "$source_dir/$input" ]; then
@@ -56,7 +80,7 @@ for run in run1 run2; do
 done
 
 start=$(date +%s)
-for run in run1 run2; do
+for run in $runs; do
     (
         DESIGN=$level BUILD_DIR=$work/$run NUM_THREADS=$threads \
             $launcher -log "$work/$run/$name.log" "$script" > /dev/null 2>&1
@@ -67,7 +91,7 @@ wait
 elapsed=$(( $(date +%s) - start ))
 
 failed=0
-for run in run1 run2; do
+for run in $runs; do
     status=$(cat "$work/$run/status" 2>/dev/null || echo missing)
     if [ "$status" != 0 ]; then
         echo "repeat $level $name: FAIL: $run ended with status $status (log $work/$run/$name.log)"
@@ -80,6 +104,11 @@ done
 [ $failed = 0 ] || exit 1
 
 one=$work/run1/$output two=$work/run2/$output
+if [ "$runs" = run1 ]; then
+    mkdir -p "$work/run2"
+    two=$source_dir/$output
+    cp "$two" "$work/run2/$output"
+fi
 if cmp -s "$one" "$two"; then
     echo "repeat $level $name: PASS: two runs from the same inputs wrote the same $output" \
          "($(stat -c %s "$one") bytes, md5 $(md5sum < "$one" | cut -c1-32), ${elapsed} s)"
@@ -92,7 +121,9 @@ echo "  run2: $(stat -c %s "$two") bytes, md5 $(md5sum < "$two" | cut -c1-32)"
 echo "  first difference: $(cmp "$one" "$two" 2>&1 | head -n 1)"
 for run in run1 run2; do
     echo "  $run stage report:"
-    grep -h '^[a-z_]* *wns' "$work/$run/$name.log" | sed 's/^/    /'
+    log=$work/$run/$name.log
+    [ -f "$log" ] || log=$source_dir/$name.log
+    grep -h '^[a-z_]* *wns' "$log" | sed 's/^/    /'
 done
 # The instances that differ between the two databases, by placement, master
 # and the index of their pin access pattern

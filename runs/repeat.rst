@@ -1,0 +1,193 @@
+.. ---------------------------------------------------------------------------
+.. repeat.rst : runs N01 to N09, Q01 to Q11, T10, S34 and E18: stages run
+..              twice from the same inputs
+.. ---------------------------------------------------------------------------
+
+=========================================================
+N01 to E18: stages run twice from the same inputs
+=========================================================
+
+A clean build on another machine gave the tile's route stage a different
+database from the recorded one, and two runs of that stage from one clock
+tree database, on one idle machine, gave two different detailed routes.
+The runs below find where two runs of the tile's route stage part, mend
+the flow, and check the mend with ``make check-repeat``, which then found
+a second cause in the tree stage.
+
+All runs took the tile's clock tree database ``cts.odb`` that ``make
+tile-cts`` built at commit d024554 on a machine of 15 cores and 48 GiB
+(the tree stage read -1.0 ps and -2.1 ps at SS, 21,942 cells, as T09). Each
+pair ran side by side, each run with its own copy of the database, in
+OpenROAD 26Q2. Runs N01 to N08 used copies of ``flow/route.tcl`` that also
+wrote the database after the global route (``gr``), after the repairs and
+the incremental global route (``repaired``) and after the antenna step
+(``antenna``). Databases were compared byte for byte (``cmp``, MD5 sums);
+where they differed, the DEF, Verilog netlist and guides written from them
+and a listing of each instance's master, place and pin access pattern index
+(``scripts/odb_instances.py``) were compared as well.
+
+1 Where two runs part (N01 to N08)
+==================================
+
+===== =========================================== ===================================================
+Run   What ran (twice)                            What came out
+===== =========================================== ===================================================
+N01   the route stage as at d024554, 8 threads    ``gr`` the same in both runs; ``repaired`` differs
+                                                  (21,640,338 and 21,640,358 bytes, first difference
+                                                  at byte 893,930), and so does ``antenna``. The
+                                                  logs are the same but for CPU times. DEF, Verilog
+                                                  and guides written from the two ``repaired``
+                                                  databases are the same; 58 instances differ, in
+                                                  their pin access pattern index alone
+N02   ``pin_access`` once more on each of N01's   the two results still differ, since pin access
+      ``repaired`` databases; and twice on one    keeps the indices it finds; on one database, twice,
+      ``gr`` database                             the results are the same
+N03   N01 with the repairs, the incremental       ``repaired`` differs (88 instances by pattern
+      global route and the legalization on one    index)
+      thread (pin access set up on 8)
+N04   N01 with the incremental global route and   ``repaired`` differs
+      the legalization alone on one thread
+N05   N01 without address space randomization     ``gr`` the same; ``repaired`` differs
+      (``setarch -R``)
+N06   N01 on one thread from pin access on        ``repaired`` differs (92 instances by pattern
+                                                  index)
+N07   N01's two ``repaired`` databases cleared of the instances' pattern indices and preferred access
+      their pin access (as ``clear_pin_access``   points are the same in both; the files still
+      in ``flow/setup.tcl``), pin access and a    differ by 1,984 bytes, in the cleared patterns'
+      detailed route on 8 threads                 access points. The two detailed routes wrote the
+                                                  same DEF and ended with 0 violations
+N08   the route stage with ``pin_access`` moved   ``gr``, ``repaired``, pin access and ``antenna``
+      after the repairs, 8 threads                the same in both runs (stopped before the detailed
+                                                  route, which Q02 runs)
+===== =========================================== ===================================================
+
+Pin access worked out for a whole database at once repeats (N02, N08). In
+the route stage as it stood, pin access was set up before the global route,
+and the repairs then added and resized cells: the detailed router worked
+out the patterns of the new instances on its own and gave them other
+indices from one run to the next, on eight threads and on one (N03, N06),
+and with address randomization turned off on eight threads (N05); one
+thread without randomization was not tried. The cause lies inside the installed
+router; the flow avoids it. The detailed route itself repeated from equal
+pin access (N07).
+
+2 The mends (commits 537dbda and 970bd7d)
+=========================================
+
+- ``load_design`` (``flow/setup.tcl``) clears a loaded database's pin
+  access: each master's patterns, each instance's pattern index and each
+  pin's preferred access points. Every stage thus starts without it, and a
+  stage's ``pin_access`` or ``detailed_route`` works it out once for the
+  whole database after the stage's last change to the cells: the ECO
+  stages (``flow/eco.tcl``, the fix and mend stages) as well as the route
+  stage.
+- ``flow/route.tcl`` runs ``pin_access`` just before the detailed route,
+  after the repairs, with the detailed route's layers set, in place of
+  before the global route. The global route of both levels therefore takes
+  the cells' pin shapes in place of their access points.
+- ``optimize_mirroring`` is left out of the placement and tree stages of
+  both levels (``flow/detail_place.tcl``, ``flow/cts.tcl``,
+  ``flow/engine_cts.tcl``), since it mirrored cells differently from run
+  to run in the tile's tree stage (Q04, Q05).
+
+3 The check (Q01 to Q11)
+========================
+
+``make check-repeat`` (``scripts/repeat_stage.sh``) runs a stage twice from
+copies of the same inputs, side by side, on the Makefile's thread count,
+and passes only if the two databases are byte for byte the same; it then
+lists the instances that differ. By default it runs the tile's route stage
+from ``cts.odb``; it is part of ``make signoff``.
+
+===== ============================================ ==================================================
+Run   What ran                                     Result
+===== ============================================ ==================================================
+Q01   the check on the route stage of d024554      FAIL, as it must: the two ``route.odb`` files
+      (before the mend), from N01's ``cts.odb``    differ (32,104,316 and 32,101,702 bytes, first
+                                                   difference at byte 889,062), with equal stage
+                                                   reports (route +7.7 ps, 22,024 cells); the
+                                                   instance listing shows no difference, so the two
+                                                   differ in their wires
+Q02   the check on the route stage of 537dbda,     PASS: the same ``route.odb`` twice (31,187,541
+      from the same ``cts.odb``                    bytes; route +6.9 ps, 21,998 cells), 4,206 s side
+                                                   by side with Q01's two runs
+Q03   ``check-repeat-bad``: the check on           FAIL, as it must: 1 instance differs (moved by its
+      ``tests/cases/repeat_bad.tcl``, a stage that run's process number)
+      moves one cell by its process number
+Q04   the check on the tile's tree stage of        FAIL: the two ``cts.odb`` files differ in the
+      537dbda, from the ``place.odb`` of a clean   orientation of three cells alone (``_16252_``,
+      build at 537dbda                             ``_16399_``, ``_21814_``), with equal stage reports
+                                                   (-1.0 ps, 21,942 cells); the clean build's own
+                                                   ``cts.odb`` differed from N01's in the same way
+Q05   Q04 with ``optimize_mirroring`` left out     PASS: the same ``cts.odb`` twice (126 s)
+Q06   the tile's global placement at 970bd7d,      PASS: the same ``global_place.odb`` as the clean
+      once more beside the clean build T10         build's (90 s)
+      (``REPEAT_RUNS=1``), from its ``pdn.odb``
+Q07   the tile's detailed placement, the same way  PASS: the same ``place.odb`` (41 s)
+Q08   the tile's tree stage, the same way          PASS: the same ``cts.odb`` (187 s)
+Q09   the tile's route stage, the same way         PASS: the same ``route.odb`` (1,582 s, beside the
+                                                   engine's first stages)
+Q10   the tile's finish stage, the same way        PASS: the same ``final.odb`` (214 s)
+Q11   the engine's global placement, the same way  PASS: the same ``global_place.odb`` (474 s, beside
+      (12 threads), from its ``pdn.odb``           the build's tree stages)
+===== ============================================ ==================================================
+
+With ``REPEAT_RUNS=1`` the check runs the stage once and compares its
+database with the one that the build wrote from the same inputs. Q06 to
+Q11 ran it so from the clean clone of 970bd7d, as soon as its make had
+written each database, with ``scripts/repeat_stage.sh`` of the working
+checkout. Its first attempt on the engine's stages stopped at once: the
+engine finds the tile's views beside its own build folder, which the
+scratch folders lacked; the script now links the other levels' folders in
+beside its runs, and Q11 ran with it.
+
+The engine's stages were not run twice here, and no stage was compared
+across machines.
+
+4 Tile T10 and its sign-off S34
+===============================
+
+``make`` in a clean clone of 970bd7d with an empty build folder, on the
+Makefile's 8 threads, built the tile T10:
+
+============= ========= ========== ========= =======================================
+Stage         WNS (ps)  TNS (ps)   Cells     Note
+============= ========= ========== ========= =======================================
+synthesis     ..        ..         17,161    as T09
+placement     +0.1      0          19,610    T09: -0.9 ps
+clock tree    -1.6      -2.9       21,943    T09: -1.0 ps
+route         +6.0      0          21,977
+final         +10.4     0          48,112    with taps and fill; 21,213 without;
+                                             69.4%, SLVT 12.9%, 259 check_drc markers
+============= ========= ========== ========= =======================================
+
+The final report reads hold +26.0 ps at SS, +13.9 ps at TT and +6.1 ps at
+FF, clock insertion 178.7 to 196.8 ps at SS (skew 18.1 ps), and 144 cells
+streamed to the GDS.
+
+S34, ``signoff run signoff/gemm_tile.toml -j 3 --record`` in the working
+checkout on T10, read SIGNOFF PASS with 26 checks passed (lock included;
+frozen, macros, antenna, rebuilt, levels, goals, faults and record not
+applicable) in 2,092 s: setup +0.010443 ns, hold +0.006053 ns, wire length
+98,226 um, cell area 3,020.6 um2, 2.271 mW, IR drop 0.15%, port skew
+10.4 ps at SS. It wrote the tile's rows of ``runs/signoff.csv``.
+
+5 Engine placement E18 (N09)
+============================
+
+The same build went on to the engine, which synthesized to 34,709 cells
+as before, and placed it as E18: global placement -279.5 ps (TNS
+-66,537.0 ps, 56,249 cells), detailed placement -43.7 ps (TNS
+-10,912.6 ps, 56,245 cells), 74.1% utilization, SLVT 16.8%. R15's
+placement E17 read -4.1 ps and -18.8 ps from the tile T09's views.
+
+N09 ran E18's detailed placement once more from the same
+``global_place.odb`` with ``optimize_mirroring`` put back: -37.9 ps and
+TNS -4,373.9 ps, 56,285 cells. Mirroring thus accounts for 5.8 ps of the
+worst slack; the rest of the change from E17 was not traced here (the
+tile's views changed with T10, and the global placement with them).
+
+When these lines were written the build was in the engine's tree stages;
+its later stages, the engine's sign-off and the own checks on it had not
+run.
+

@@ -11,35 +11,46 @@ pass-through spine of the vector unit's bus. The engine performs 512 base and
 
 ![Routed engine gemm_engine, run R15](doc/images/engine_final.png) ![Placed engine gemm_engine, run E11](doc/images/engine_place.png) ![Routed tile gemm_tile, run T05](doc/images/tile_final.png)
 
-**Status: the tile is signed off, the engine is not.** Both levels are built
-by make from the committed scripts: `make -k signoff` in a clean clone of
-commit 2978f0a with an empty build folder built the tile T09 and the
-engine's layout R15, signed both off, wrote the views and ran the own
-checks in 283 minutes (`runs/make-signoff.rst`). The tile gives SIGNOFF PASS
-(S31, the figures of S27). R15 reads setup -71.8 ps at SS (at registers,
-act_valid to status_passes[15]; the outputs meet), +73.7 ps at TT and
-+131.2 ps at FF, and hold -19.8 ps at SS, +8.2 ps at TT and -12.7 ps at
-FF. Its full sign-off S33 (`--record`) ended in SIGNOFF OPEN with
-26 checks passed, routing, DRC, LVS and IR drop among them; slack
-(279 register endpoints short of setup at SS, 36 short of hold at SS and 9
-at FF), clocks (3 clock pins over the slew limit at TT) and electrical (52
-pins over the slew limit at SS, most on the vector bus) stay open. The
-run's own sign-off S32, made before the pending rows named R15's misses,
-ended in SIGNOFF FAIL on those rows and on the recorded figures of R14.
-The project's own checks on R15: abutted nets (A10) and scan shift (K15)
-pass; flat timing against the tile views fails (95.1 ps at SS, F22), the
-engine clock fails insertion and skew at SS (669.3 ps against 595 ps and
-108.5 ps against 100 ps, F23) and passes both at TT and FF, and the
-floorplan check fails two items on the placement E17 (L03). Every miss is
-a row of `signoff/pending`, keyed by its check and item where sign-off
-names one.
+**Status: the tile is signed off, the engine is not, and the engine's
+recorded layout is not the one that the flow now builds.** Each stage is
+meant to write the same database whenever it runs from the same inputs:
+the stages clear the detailed router's pin access when they load a
+database and work it out once, after their last cell change, and no stage
+runs `optimize_mirroring` (`runs/repeat.rst`). `make check-repeat` runs a
+stage twice and fails unless both databases are the same. On this machine,
+at commit 970bd7d, the tile's five layout stages from global placement to
+finish (Q06 to Q10) and the engine's global placement (Q11) each wrote the
+same database once more as in a clean build. The engine's later stages
+have not been run twice, and no stage was compared across machines.
 
-The flow repeats itself on one machine, but not across machines: from the
-same inputs and on the same 12 threads, an earlier machine of this kind
-placed the engine as E16 and built R14 (setup -49.9 ps and hold -6.5 ps in
-its sign-off S30, `runs/engine-mend.rst`), and this one places it as E17,
-whose placement a second run repeated byte for byte. The cause was not
-found.
+The tile T10 comes from `make` in a clean clone of 970bd7d with an empty
+build folder. Its sign-off S34 (`--record`) reads SIGNOFF PASS with 26
+checks passed: setup +10.4 ps at SS, hold +6.1 ps at FF. The same build
+placed the engine as E18 (-43.7 ps at SS after placement, where R15's
+placement E17 read -4.1 ps) and had not reached the end of the engine's
+stages when these figures were written. The engine's figures below,
+`runs/signoff.csv`'s engine rows and `signoff/pending` therefore still
+describe R15, which `make -k signoff` built at commit 2978f0a with the
+flow as it was before the pin access and mirroring changes
+(`runs/make-signoff.rst`). A clean build of this commit gives another
+engine; until that engine is signed off and recorded, the engine's
+sign-off in `make signoff` can be expected to fail its `record` check and
+the pending rows that no longer match.
+
+R15 reads setup -71.8 ps at SS (at registers, act_valid to
+status_passes[15]; the outputs meet), +73.7 ps at TT and +131.2 ps at
+FF, and hold -19.8 ps at SS, +8.2 ps at TT and -12.7 ps at FF. Its full
+sign-off S33 (`--record`) ended in SIGNOFF OPEN with 26 checks passed,
+routing, DRC, LVS and IR drop among them; slack (279 register endpoints
+short of setup at SS, 36 short of hold at SS and 9 at FF), clocks (3
+clock pins over the slew limit at TT) and electrical (52 pins over the
+slew limit at SS, most on the vector bus) stay open. The project's own
+checks on R15: abutted nets (A10) and scan shift (K15) pass; flat timing
+against the tile views fails (95.1 ps at SS, F22), the engine clock fails
+insertion and skew at SS (669.3 ps against 595 ps and 108.5 ps against
+100 ps, F23) and passes both at TT and FF, and the floorplan check fails
+two items on the placement E17 (L03). Every miss is a row of
+`signoff/pending`, keyed by its check and item where sign-off names one.
 
 The engine's flow runs these stages, each saving its database under
 `build/gemm_engine`: synthesis, floorplan, power grid, global and detailed
@@ -78,18 +89,18 @@ measured figure and the run that gave it.
 
 | Target | Specification | gemm_tile | gemm_engine |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833.3 ps, setup slack >= 0 | +8.0 ps (T09, S31) | -71.8 ps at SS (at registers; the outputs meet), +73.7 ps at TT, +131.2 ps at FF (R15, S32) |
-| Hold | slack >= 0 with 8 ps uncertainty | +6.4 ps at FF (T09, S31) | -12.7 ps at FF, +8.2 ps at TT, -19.8 ps at SS (R15, S32) |
-| Throughput | >= 0.99 token rows per cycle | 1.0 in its bench (S31) | 1.0 (engine bench, S32) |
-| Clock insertion | <= 350 ps tile, <= 595 ps engine | 187 ps at SS (S02); 212.8 ps at SS inside the engine R15 (F23) | 488.0 to 669.3 ps at SS, over the limit; 377.2 to 509.0 ps at TT, 316.2 to 428.3 ps at FF on R15 (F23) |
-| Clock skew | <= 80 ps tile, <= 100 ps engine | 17.9 ps (S02); 16.4 ps at SS inside the engine R15 (F23) | 108.5 ps at SS, over the limit; 76.6 ps at TT, 66.7 ps at FF on R15 (F23) |
-| Static IR drop | 1.0% tile, 2.0% engine | 0.15% (S02) | 1.33%, 280.2 mW (R15, S32) |
-| SLVT share | <= 28% of cells | 12.2% (T05) | 16.6% (R15) |
-| Outline | tile near square at 60%, engine rectangle with channels <= 10 um | 63.9 x 69.1 um, 62.5% placed (T02), 69.3% routed (T05) | 297.2 x 384.8 um, spine 8.64 um (E17), 75.8% (R15) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833.3 ps, setup slack >= 0 | +10.4 ps (T10, S34) | -71.8 ps at SS (at registers; the outputs meet), +73.7 ps at TT, +131.2 ps at FF (R15, S32) |
+| Hold | slack >= 0 with 8 ps uncertainty | +6.1 ps at FF (T10, S34) | -12.7 ps at FF, +8.2 ps at TT, -19.8 ps at SS (R15, S32) |
+| Throughput | >= 0.99 token rows per cycle | 1.0 in its bench (S34) | 1.0 (engine bench, S32) |
+| Clock insertion | <= 350 ps tile, <= 595 ps engine | 178.7 to 196.8 ps at SS (T10); 212.8 ps at SS inside the engine R15 (F23) | 488.0 to 669.3 ps at SS, over the limit; 377.2 to 509.0 ps at TT, 316.2 to 428.3 ps at FF on R15 (F23) |
+| Clock skew | <= 80 ps tile, <= 100 ps engine | 18.1 ps at SS (T10); 16.4 ps at SS inside the engine R15 (F23) | 108.5 ps at SS, over the limit; 76.6 ps at TT, 66.7 ps at FF on R15 (F23) |
+| Static IR drop | 1.0% tile, 2.0% engine | 0.15% (S34) | 1.33%, 280.2 mW (R15, S32) |
+| SLVT share | <= 28% of cells | 12.9% (T10) | 16.6% (R15) |
+| Outline | tile near square at 60%, engine rectangle with channels <= 10 um | 63.9 x 69.1 um, 62.5% placed (T02), 69.4% routed (T10) | 297.2 x 384.8 um, spine 8.64 um (E17), 75.8% (R15) |
 | Tile Liberty against flat timing | within 10 ps at SS, TT, FF | up to 95.1 ps (SS), 76.1 ps (TT) and 59.2 ps (FF) apart on the engine R15 (F22) | up to 95.1 ps (SS), 76.1 ps (TT) and 59.2 ps (FF) apart on the engine R15 (F22) |
-| Layers | tile M1-M6, engine M1-M7, M8-M9 power | routing check passes (S31) | routing check passes (R15, S32) |
-| DRC and LVS | no error beyond a stock block's | 0 and pass (S31) | no detailed-route violation; routing and LVS pass, no deck violation beyond a stock block's in 234 of 1,170 windows (R15, S32) |
-| Cells | about 27,000 per tile, 18,000 at the top | 17,161 synthesized (T02) | 34,709 synthesized (E17), 58,949 in the final layout without taps and fill (R15) |
+| Layers | tile M1-M6, engine M1-M7, M8-M9 power | routing check passes (S34) | routing check passes (R15, S32) |
+| DRC and LVS | no error beyond a stock block's | 0 and pass (S34) | no detailed-route violation; routing and LVS pass, no deck violation beyond a stock block's in 234 of 1,170 windows (R15, S32) |
+| Cells | about 27,000 per tile, 18,000 at the top | 17,161 synthesized (T10, as T02) | 34,709 synthesized (E17), 58,949 in the final layout without taps and fill (R15) |
 
 The tile synthesizes to fewer cells than planned at the largest accepted
 `COLS` of 8, because the kit's XOR and majority cells are large. Its area of
@@ -110,6 +121,7 @@ bad case under `tests/cases/` on which it was seen to fail.
 | Scan shift simulation through every chain, lockup latches included | `scripts/scan_shift.sh` | passes on the routed tile (4 chains) and the routed engine R15 (16 chains, K15); fails as it must on `tests/cases/scan_shift_bad.tcl` and on `tests/cases/scan_shift_lockup_bad.tcl` (K06) |
 | Every signal net wired, the nets between abutted tile pins included | `scripts/abutted_nets.tcl` | passes on R15: no unwired signal net, 5,572 wired abutted tile pin pairs (A10); fails as it must on `tests/cases/abutted_nets_bad.tcl` (A04) |
 | Flat timing of the assembled array against the tile's Liberty | `scripts/flat_timing.sh` | fails: the views lie up to 95.1 ps from flat timing on the routed engine R15 (F22), where flat timing reads setup -85.8 ps and hold -19.8 ps at SS; fails as it must on `tests/cases/flat_timing_bad.awk` |
+| A stage run twice from the same inputs writes the same database | `scripts/repeat_stage.sh` (`make check-repeat`) | passes on the tile's global placement, detailed placement, tree, route and finish stages and the engine's global placement at 970bd7d, each run once more and compared with the clean build's database (Q06 to Q11); failed on the tile's route stage before commit 537dbda (Q01) and on its tree stage before 970bd7d (Q04); the engine's later stages not yet run; fails as it must on `tests/cases/repeat_bad.tcl` (Q03) |
 | Clock insertion and skew of both levels | `scripts/clock_report.tcl` through `scripts/flat_timing.sh` | the tile inside the engine passes (212.8 ps and 16.4 ps at SS); on R15 (F23) the engine fails insertion and skew at SS (669.3 ps over 595 ps, 108.5 ps over 100 ps) and passes both at TT and FF (skew 76.6 and 66.7 ps); fails as it must on `tests/cases/clock_report_bad.awk` |
 
 ## Repository
@@ -147,6 +159,7 @@ checkout:
 | `make engine-place`  | the engine through detailed placement                         |
 | `make -k signoff`    | every level to GDS, the full sign-off and the own checks      |
 | `make views`         | the hand-off views of both levels                             |
+| `make check-repeat`  | the tile's route stage twice from its clock tree database, side by side; fails unless both write the same database (another stage by `REPEAT_LEVEL`, `REPEAT_SCRIPT`, `REPEAT_OUTPUT` and `REPEAT_INPUTS`; with `REPEAT_RUNS=1`, once, against the build's own database) |
 | `make engine-close`  | the closing ECO on the engine's ECO database: repairs, bus repeaters, the last route |
 | `make engine-fix`    | the fix stage on the closing ECO's database: slew, clock leaf and SRAM write clock repairs, every wire laid again on the kept global route |
 | `make engine-mend`   | the mend stage on the fix stage's database: hold, earlier launch and clock pin repairs timed on its extracted wires, every wire laid again |
