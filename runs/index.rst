@@ -81,6 +81,7 @@ C17    gemm_engine clock tree   -51.2     -7,004.5     -6.8     ..       ..     
 R15    gemm_engine final        -72.4     -3,646.9     -12.7    ..       0      make -k signoff, hold -19.8 at SS, 75.8%
 T10    gemm_tile   final        +10.4     0            6.1      ..       259    make from 970bd7d, 69.4%
 E18    gemm_engine placement    -43.7     -10,912.6    9.4      ..       ..     make from 970bd7d, T10's views
+C18    gemm_engine clock tree   -66.9     -41,658.0    ..       ..       ..     E18 placement
 ====== =========== ============ ========= ============ ======== ======== ====== =================
 
 Function runs are listed in the following table.
@@ -426,4 +427,10 @@ Q11    check_repeat engine global placement at 970bd7d against the       repeat.
                     build: passes
 N09    gemm_engine  E18's detailed placement with optimize_mirroring:    repeat.rst
                     -37.9 ps, TNS -4,373.9 ps
+Q12    check_repeat engine detailed placement at 970bd7d against the     repeat.rst
+                    build: passes
+Q13    check_repeat engine clock tree stage at 970bd7d against the       repeat.rst
+                    build: passes
+C18    gemm_engine  tree stages on E18: -66.9 ps, TNS -41,658.0 ps,      repeat.rst
+                    64,344 cells
 ====== ============ ==================================================== ===========================

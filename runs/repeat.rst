@@ -1,10 +1,10 @@
 .. ---------------------------------------------------------------------------
-.. repeat.rst : runs N01 to N09, Q01 to Q11, T10, S34 and E18: stages run
-..              twice from the same inputs
+.. repeat.rst : runs N01 to N09, Q01 to Q13, T10, S34, E18 and C18: stages
+.. run twice from the same inputs
 .. ---------------------------------------------------------------------------
 
 =========================================================
-N01 to E18: stages run twice from the same inputs
+N01 to C18: stages run twice from the same inputs
 =========================================================
 
 A clean build on another machine gave the tile's route stage a different
@@ -90,7 +90,7 @@ pin access (N07).
   ``flow/engine_cts.tcl``), since it mirrored cells differently from run
   to run in the tile's tree stage (Q04, Q05).
 
-3 The check (Q01 to Q11)
+3 The check (Q01 to Q13)
 ========================
 
 ``make check-repeat`` (``scripts/repeat_stage.sh``) runs a stage twice from
@@ -130,16 +130,20 @@ Q09   the tile's route stage, the same way         PASS: the same ``route.odb`` 
 Q10   the tile's finish stage, the same way        PASS: the same ``final.odb`` (214 s)
 Q11   the engine's global placement, the same way  PASS: the same ``global_place.odb`` (474 s, beside
       (12 threads), from its ``pdn.odb``           the build's tree stages)
+Q12   the engine's detailed placement, the same    PASS: the same ``place.odb`` (299 s)
+      way, from its ``global_place.odb``
+Q13   the engine's clock tree stage, the same way, PASS: the same ``cts_tree.odb`` (199 s)
+      from its ``place.odb``
 ===== ============================================ ==================================================
 
 With ``REPEAT_RUNS=1`` the check runs the stage once and compares its
 database with the one that the build wrote from the same inputs. Q06 to
-Q11 ran it so from the clean clone of 970bd7d, as soon as its make had
+Q13 ran it so from the clean clone of 970bd7d, as soon as its make had
 written each database, with ``scripts/repeat_stage.sh`` of the working
 checkout. Its first attempt on the engine's stages stopped at once: the
 engine finds the tile's views beside its own build folder, which the
 scratch folders lacked; the script now links the other levels' folders in
-beside its runs, and Q11 ran with it.
+beside its runs, and Q11 to Q13 ran with it.
 
 The engine's stages were not run twice here, and no stage was compared
 across machines.
@@ -172,8 +176,8 @@ applicable) in 2,092 s: setup +0.010443 ns, hold +0.006053 ns, wire length
 98,226 um, cell area 3,020.6 um2, 2.271 mW, IR drop 0.15%, port skew
 10.4 ps at SS. It wrote the tile's rows of ``runs/signoff.csv``.
 
-5 Engine placement E18 (N09)
-============================
+5 Engine placement E18 and tree C18 (N09)
+=========================================
 
 The same build went on to the engine, which synthesized to 34,709 cells
 as before, and placed it as E18: global placement -279.5 ps (TNS
@@ -187,7 +191,11 @@ TNS -4,373.9 ps, 56,285 cells. Mirroring thus accounts for 5.8 ps of the
 worst slack; the rest of the change from E17 was not traced here (the
 tile's views changed with T10, and the global placement with them).
 
-When these lines were written the build was in the engine's tree stages;
+The tree stages gave C18: -66.9 ps at SS, TNS -41,658.0 ps, 64,344
+cells (R15's tree C17: -51.2 ps, -7,004.5 ps, 64,656 cells).
+
+When these lines were written the build was in the engine's route stage;
 its later stages, the engine's sign-off and the own checks on it had not
-run.
+run, and the engine's tree repair stage (``flow/engine_cts.tcl``) was
+being run once more.
 
