@@ -433,4 +433,6 @@ Q13    check_repeat engine clock tree stage at 970bd7d against the       repeat.
                     build: passes
 C18    gemm_engine  tree stages on E18: -66.9 ps, TNS -41,658.0 ps,      repeat.rst
                     64,344 cells
+Q14    check_repeat engine tree repair stage at 970bd7d                  repeat.rst
+                    against the build: passes
 ====== ============ ==================================================== ===========================

@@ -1,5 +1,5 @@
 .. ---------------------------------------------------------------------------
-.. repeat.rst : runs N01 to N09, Q01 to Q13, T10, S34, E18 and C18: stages
+.. repeat.rst : runs N01 to N09, Q01 to Q14, T10, S34, E18 and C18: stages
 .. run twice from the same inputs
 .. ---------------------------------------------------------------------------
 
@@ -90,7 +90,7 @@ pin access (N07).
   ``flow/engine_cts.tcl``), since it mirrored cells differently from run
   to run in the tile's tree stage (Q04, Q05).
 
-3 The check (Q01 to Q13)
+3 The check (Q01 to Q14)
 ========================
 
 ``make check-repeat`` (``scripts/repeat_stage.sh``) runs a stage twice from
@@ -134,16 +134,19 @@ Q12   the engine's detailed placement, the same    PASS: the same ``place.odb`` 
       way, from its ``global_place.odb``
 Q13   the engine's clock tree stage, the same way, PASS: the same ``cts_tree.odb`` (199 s)
       from its ``place.odb``
+Q14   the engine's tree repair stage               PASS: the same ``cts.odb`` (1,735 s, beside the
+      (``engine_cts``), the same way, from its     build's route stage)
+      ``cts_tree.odb``
 ===== ============================================ ==================================================
 
 With ``REPEAT_RUNS=1`` the check runs the stage once and compares its
 database with the one that the build wrote from the same inputs. Q06 to
-Q13 ran it so from the clean clone of 970bd7d, as soon as its make had
+Q14 ran it so from the clean clone of 970bd7d, as soon as its make had
 written each database, with ``scripts/repeat_stage.sh`` of the working
 checkout. Its first attempt on the engine's stages stopped at once: the
 engine finds the tile's views beside its own build folder, which the
 scratch folders lacked; the script now links the other levels' folders in
-beside its runs, and Q11 to Q13 ran with it.
+beside its runs, and Q11 to Q14 ran with it.
 
 The engine's stages were not run twice here, and no stage was compared
 across machines.

@@ -19,9 +19,9 @@ database and work it out once, after their last cell change, and no stage
 runs `optimize_mirroring` (`runs/repeat.rst`). `make check-repeat` runs a
 stage twice and fails unless both databases are the same. On this machine,
 at commit 970bd7d, the tile's five layout stages from global placement to
-finish (Q06 to Q10) and the engine's global and detailed placement and
-clock tree stages (Q11 to Q13) each wrote the same database once more as
-in a clean build. The engine's later stages have not been run twice, and
+finish (Q06 to Q10) and the engine's global and detailed placement, clock
+tree and tree repair stages (Q11 to Q14) each wrote the same database once
+more as in a clean build. The engine's later stages have not been run twice, and
 no stage was compared across machines.
 
 The tile T10 comes from `make` in a clean clone of 970bd7d with an empty
@@ -123,7 +123,7 @@ bad case under `tests/cases/` on which it was seen to fail.
 | Scan shift simulation through every chain, lockup latches included | `scripts/scan_shift.sh` | passes on the routed tile (4 chains) and the routed engine R15 (16 chains, K15); fails as it must on `tests/cases/scan_shift_bad.tcl` and on `tests/cases/scan_shift_lockup_bad.tcl` (K06) |
 | Every signal net wired, the nets between abutted tile pins included | `scripts/abutted_nets.tcl` | passes on R15: no unwired signal net, 5,572 wired abutted tile pin pairs (A10); fails as it must on `tests/cases/abutted_nets_bad.tcl` (A04) |
 | Flat timing of the assembled array against the tile's Liberty | `scripts/flat_timing.sh` | fails: the views lie up to 95.1 ps from flat timing on the routed engine R15 (F22), where flat timing reads setup -85.8 ps and hold -19.8 ps at SS; fails as it must on `tests/cases/flat_timing_bad.awk` |
-| A stage run twice from the same inputs writes the same database | `scripts/repeat_stage.sh` (`make check-repeat`) | passes on the tile's global placement, detailed placement, tree, route and finish stages and the engine's global placement, detailed placement and clock tree stages at 970bd7d, each run once more and compared with the clean build's database (Q06 to Q13); failed on the tile's route stage before commit 537dbda (Q01) and on its tree stage before 970bd7d (Q04); the engine's later stages not yet run; fails as it must on `tests/cases/repeat_bad.tcl` (Q03) |
+| A stage run twice from the same inputs writes the same database | `scripts/repeat_stage.sh` (`make check-repeat`) | passes on the tile's global placement, detailed placement, tree, route and finish stages and the engine's global placement, detailed placement, clock tree and tree repair stages at 970bd7d, each run once more and compared with the clean build's database (Q06 to Q14); failed on the tile's route stage before commit 537dbda (Q01) and on its tree stage before 970bd7d (Q04); the engine's later stages not yet run; fails as it must on `tests/cases/repeat_bad.tcl` (Q03) |
 | Clock insertion and skew of both levels | `scripts/clock_report.tcl` through `scripts/flat_timing.sh` | the tile inside the engine passes (212.8 ps and 16.4 ps at SS); on R15 (F23) the engine fails insertion and skew at SS (669.3 ps over 595 ps, 108.5 ps over 100 ps) and passes both at TT and FF (skew 76.6 and 66.7 ps); fails as it must on `tests/cases/clock_report_bad.awk` |
 
 ## Repository
