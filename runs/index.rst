@@ -82,6 +82,9 @@ R15    gemm_engine final        -72.4     -3,646.9     -12.7    ..       0      
 T10    gemm_tile   final        +10.4     0            6.1      ..       259    make from 970bd7d, 69.4%
 E18    gemm_engine placement    -43.7     -10,912.6    9.4      ..       ..     make from 970bd7d, T10's views
 C18    gemm_engine clock tree   -66.9     -41,658.0    ..       ..       ..     E18 placement
+R16g   gemm_engine route        -273.8    -110,845.8   -63.0    ..       1,149  C18, hold -19.3 at SS, 75.1%
+R16e   gemm_engine ECO          -146.0    -60,108.7    -7.1     ..       74     on R16g, own estimate
+R16c   gemm_engine closing ECO  -79.1     -7,033.3     0.0      ..       0      on R16e, own estimate
 ====== =========== ============ ========= ============ ======== ======== ====== =================
 
 Function runs are listed in the following table.
