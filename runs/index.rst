@@ -85,6 +85,7 @@ C18    gemm_engine clock tree   -66.9     -41,658.0    ..       ..       ..     
 R16g   gemm_engine route        -273.8    -110,845.8   -63.0    ..       1,149  C18, hold -19.3 at SS, 75.1%
 R16e   gemm_engine ECO          -146.0    -60,108.7    -7.1     ..       74     on R16g, own estimate
 R16c   gemm_engine closing ECO  -79.1     -7,033.3     0.0      ..       0      on R16e, own estimate
+R16f   gemm_engine fix stage    -90.6     -23,270.6    -2.9     ..       0      on R16c, after its route
 ====== =========== ============ ========= ============ ======== ======== ====== =================
 
 Function runs are listed in the following table.

@@ -1,10 +1,10 @@
 .. ---------------------------------------------------------------------------
 .. repeat.rst : runs N01 to N09, Q01 to Q14, T10, S34, E18, C18 and R16g
-.. to R16c: stages run twice from the same inputs, and a clean build
+.. to R16f: stages run twice from the same inputs, and a clean build
 .. ---------------------------------------------------------------------------
 
 =====================================================================
-N01 to R16c: stages run twice from the same inputs, and a clean build
+N01 to R16f: stages run twice from the same inputs, and a clean build
 =====================================================================
 
 A clean build on another machine gave the tile's route stage a different
@@ -179,7 +179,7 @@ applicable) in 2,092 s: setup +0.010443 ns, hold +0.006053 ns, wire length
 98,226 um, cell area 3,020.6 um2, 2.271 mW, IR drop 0.15%, port skew
 10.4 ps at SS. It wrote the tile's rows of ``runs/signoff.csv``.
 
-5 Engine E18 to R16c (N09)
+5 Engine E18 to R16f (N09)
 ==========================
 
 The same build went on to the engine, which synthesized to 34,709 cells
@@ -208,17 +208,21 @@ route         -273.8    -110,845.8 -63.0 FF  1,149   R16g, 64,776 cells, 75.1%, 
                                                      -19.3 at SS; 83 minutes
 ECO           -146.0    -60,108.7  -7.1      74      R16e, 68,394 cells; 84 minutes
 closing ECO   -79.1     -7,033.3   0.0       0       R16c, 70,673 cells; 77 minutes
+fix stage     -90.6     -23,270.6  -2.9      0       R16f, 71,245 cells, after its
+                                                     route (-72.8 ps and hold -23.1
+                                                     ps before it); 51 minutes
 ============= ========= ========== ========= ======= ================================
 
 R15's stages read -98.6 ps at route, -58.2 ps (hold -48.8 ps, 44
 markers) after the ECO stage and -70.8 ps (hold 0.0 ps, 0 markers) after
-the closing ECO (``runs/make-signoff.rst``). The build's route stage was
+the closing ECO, and -69.5 ps (hold -22.2 ps, 4 markers) after the fix
+stage's route (``runs/make-signoff.rst``). The build's route stage was
 stopped once, in its detailed route, when a session ended; make was started
 again in the same folder, and the stage ran again from its saved
 ``cts.odb``, since its inputs' stamps were unchanged.
 
-When these lines were written the build was in the engine's fix stage.
-The fix, mend and finish stages, the engine's views, its sign-off and the
-own checks on it had not run. The engine's route, ECO and closing ECO
-stages were not run twice, since a second run beside the build would have
+When these lines were written the build was in the engine's mend stage.
+The mend and finish stages, the engine's views, its sign-off and the
+own checks on it had not run. The engine's route, ECO, closing ECO and
+fix stages were not run twice, since a second run beside the build would have
 slowed it, and no stage was compared across machines.

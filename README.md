@@ -30,9 +30,9 @@ checks passed: setup +10.4 ps at SS, hold +6.1 ps at FF. The same build
 placed the engine as E18 (-43.7 ps at SS after placement, where R15's
 placement E17 read -4.1 ps), gave it the tree C18 (-66.9 ps, where C17
 read -51.2 ps), and its route, ECO and closing ECO stages gave R16g
-(-273.8 ps), R16e (-146.0 ps, hold -7.1 ps) and R16c (-79.1 ps, hold
-0.0 ps, no detailed-route marker) in the flow's own estimates. The fix,
-mend and finish stages, the engine's sign-off and the own checks on it
+(-273.8 ps), R16e (-146.0 ps, hold -7.1 ps), R16c (-79.1 ps, hold
+0.0 ps, no detailed-route marker) and R16f (-90.6 ps, hold -2.9 ps, no
+marker) in the flow's own estimates. The mend and finish stages, the engine's sign-off and the own checks on it
 had not run when these figures were written. The engine's figures below,
 `runs/signoff.csv`'s engine rows and `signoff/pending` therefore still
 describe R15, which `make -k signoff` built at commit 2978f0a with the
