@@ -56,14 +56,15 @@ chains run from ``scan_in`` to ``scan_out``.
 ========
 
 The die balances its clock tree against the figures in the following table,
-which the routed engine R15 gives (F23).
+which the routed engine R16 gives (F25). At SS the insertion exceeds the
+engine's limit of 595 ps (``signoff/pending``).
 
 ======== ===================== ========== ========================================
 Clock    Pin                   Period     Insertion from the pin
 ======== ===================== ========== ========================================
-clk      south edge, at spine  833.3 ps   488.0 to 669.3 ps to the registers at
-                                          SS, 377.2 to 509.0 ps at TT, 316.2 to
-                                          428.3 ps at FF
+clk      south edge, at spine  833.3 ps   496.1 to 682.7 ps to the registers at
+                                          SS, 393.1 to 522.6 ps at TT, 334.3 to
+                                          438.7 ps at FF
 pclk     east edge             10 ns      no balancing needed (APB budgets of half
                                           the period)
 ======== ===================== ========== ========================================

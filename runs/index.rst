@@ -86,6 +86,7 @@ R16g   gemm_engine route        -273.8    -110,845.8   -63.0    ..       1,149  
 R16e   gemm_engine ECO          -146.0    -60,108.7    -7.1     ..       74     on R16g, own estimate
 R16c   gemm_engine closing ECO  -79.1     -7,033.3     0.0      ..       0      on R16e, own estimate
 R16f   gemm_engine fix stage    -90.6     -23,270.6    -2.9     ..       0      on R16c, after its route
+R16    gemm_engine final        -87.9     -8,965.8     -2.2     ..       220    make from 26dd866, hold -3.8 at SS, 75.8%
 ====== =========== ============ ========= ============ ======== ======== ====== =================
 
 Function runs are listed in the following table.
@@ -439,4 +440,23 @@ C18    gemm_engine  tree stages on E18: -66.9 ps, TNS -41,658.0 ps,      repeat.
                     64,344 cells
 Q14    check_repeat engine tree repair stage at 970bd7d                  repeat.rst
                     against the build: passes
+S35    gemm_tile    full sign-off of T10 rebuilt at 26dd866: SIGNOFF     repeat.rst
+                    PASS, 27 checks, record 19 of 19
+S36    gemm_engine  full sign-off of R16 with --record and R15's pending repeat.rst
+                    rows: SIGNOFF FAIL, 26 checks pass; clocks fail on
+                    R15's slew row over nothing; slack, electrical open
+A11    abutted_nets engine R16: no unwired net, 5,572 wired pairs,       repeat.rst
+                    passes
+K16    scan_shift   tile 4 chains and engine R16 16 chains pass          repeat.rst
+F24    flat_timing  timing part on R16: views up to 120.4 ps from flat   repeat.rst
+                    at SS, 100.2 ps at TT, 77.2 ps at FF, fails
+F25    flat_timing  clock part on R16: insertion 682.7 ps and skew 108.0 repeat.rst
+                    ps at SS fail; TT and FF pass
+L04    floorplan    engine E18: fails spine_crossings (1,206) and        repeat.rst
+                    scan_chains (475 to 491 flops)
+Q15    check_repeat tile route stage twice at 26dd866: passes            repeat.rst
+S37    gemm_engine  full sign-off of R16 with R16's pending rows:        repeat.rst
+                    SIGNOFF OPEN, 28 checks pass; slack, electrical open
+Q16    check_repeat engine finish stage at 26dd866 against the build:    repeat.rst
+                    passes
 ====== ============ ==================================================== ===========================

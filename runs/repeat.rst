@@ -1,10 +1,11 @@
 .. ---------------------------------------------------------------------------
-.. repeat.rst : runs N01 to N09, Q01 to Q14, T10, S34, E18, C18 and R16g
-.. to R16f: stages run twice from the same inputs, and a clean build
+.. repeat.rst : runs N01 to N09, Q01 to Q17, T10, S34 to S37, E18, C18,
+.. R16g to R16f and R16: stages run twice from the same inputs, and clean
+.. builds
 .. ---------------------------------------------------------------------------
 
 =====================================================================
-N01 to R16f: stages run twice from the same inputs, and a clean build
+N01 to S37: stages run twice from the same inputs, and clean builds
 =====================================================================
 
 A clean build on another machine gave the tile's route stage a different
@@ -221,8 +222,111 @@ stopped once, in its detailed route, when a session ended; make was started
 again in the same folder, and the stage ran again from its saved
 ``cts.odb``, since its inputs' stamps were unchanged.
 
-When these lines were written the build was in the engine's mend stage.
-The mend and finish stages, the engine's views, its sign-off and the
-own checks on it had not run. The engine's route, ECO, closing ECO and
-fix stages were not run twice, since a second run beside the build would have
-slowed it, and no stage was compared across machines.
+The build was stopped in the engine's mend stage when the machine was
+replaced; section 6 gives the rebuild that went on to the end.
+
+6 Engine R16 from a clean build of 26dd866 (S35 to S37)
+=======================================================
+
+The machine of sections 4 and 5 was replaced before that build ended, and
+its build folder was lost. On the new machine (15 cores, 48 GiB) a clean
+clone of 26dd866, whose flow, constraints, RTL and Makefile are those of
+970bd7d, ran with a new and empty build folder::
+
+    make -k engine-gds tile-views engine-views check-reset-x check-floorplan \
+        engine-check-floorplan check-scan-shift-tile check-scan-shift-engine \
+        check-flat-timing check-engine-clock check-abutted-nets check-repeat \
+        SIGNOFF_JOBS=10 NUM_THREADS=4
+
+It ran from 22:24 to 02:49 (265 minutes) with no stop, nothing copied into
+the folder and no stamp written by hand, and exited with status 2, since
+three own checks fail (below). Every stage figure up to the fix stage is
+the same as in sections 4 and 5: the tile T10 (final +10.4 ps, 48,112
+cells, 259 ``check_drc`` markers, 144 cells in the GDS), E18, C18, R16g,
+R16e, R16c and R16f. The stages ran faster on this machine: the engine's
+route took 45 minutes (83 before), the ECO stage 36, the closing ECO 39,
+the fix stage 24 and the mend stage 18.
+
+The mend stage moved the same six registers higher up their trim chains.
+Its estimate after the moves and before its route read -825.3 ps (TNS
+-7,098.2 ps, hold -2.9 ps); the path behind that figure was not examined.
+It rerouted 18 nets and ended with no detailed-route violation. The finish
+stage wired 5,572 abutted tile pin pairs and wrote R16 (at SS unless
+named):
+
+============ ========= ========= =========================================
+Corner       Setup WNS Hold WNS  Clock insertion at the registers, skew
+============ ========= ========= =========================================
+SS           -87.9     -3.8      370.8 to 653.3 ps, 282.5 ps (TNS -8,965.8)
+TT           +69.7     +7.4      310.8 to 492.8 ps, 182.1 ps
+FF           +132.3    -2.2      257.2 to 410.2 ps, 153.0 ps
+============ ========= ========= =========================================
+
+R16 has 58,511 cells without taps and fill (195,273 with them), 75.8%
+utilization, SLVT 16.6%, register clock pin slew up to 78.2 ps at SS and
+74.1 ps at TT, and 220 ``check_drc`` markers of the router's rules (126
+end-of-line keep-out, 39 corner spacing, 28 metal spacing, 21 end-of-line
+spacing, 6 minimum area or step); 232 cells were streamed to the GDS.
+Its layout picture is ``doc/images/engine_final.png``. R15 read -72.4 ps
+and hold -12.7 ps at FF in the same report.
+
+The own checks in that make:
+
+- reset_x passes;
+- the tile's floorplan check passes; the engine's (L04) fails
+  spine_crossings (1,206 connections cross the spine, against 4 x 173 tile
+  signals and 513 bus wires) and scan_chains (chains of 475 to 491 flops),
+  as on E17 (L03); neither cause was examined on E18;
+- scan shift (K16) passes on the tile's 4 chains and the engine's 16
+  chains (2,863 to 2,883 flops each, lockup latches included);
+- flat timing (F24) fails: the tile views lie up to 120.4 ps (SS),
+  100.2 ps (TT) and 77.2 ps (FF) from flat timing in setup, worst at
+  ``u_tile_r0c3/wt_data_in[72]``, and up to 89.4 ps (SS) in hold; flat
+  timing reads setup -103.9 ps and hold -3.8 ps at SS, where R15 read up to
+  95.1 ps apart (F22);
+- the engine clock (F25) fails at SS: insertion 496.1 to 682.7 ps to its
+  46,035 register clock pins (limit 595 ps), at
+  ``u_back.u_accum.g_acc[3].sum[51]``, and skew 108.0 ps (limit 100 ps),
+  where R15 read 669.3 ps and 108.5 ps (F23); at TT (393.1 to 522.6 ps,
+  skew 71.8 ps) and FF (334.3 to 438.7 ps, 56.1 ps) it passes; the tile
+  inside the engine passes (161.7 to 212.8 ps, skew 17.0 ps at SS);
+- abutted nets (A11) pass: no unwired signal net, 5,572 wired abutted tile
+  pin pairs;
+- ``check-repeat`` (Q15) ran the tile's route stage twice from the build's
+  ``cts.odb``: PASS, the same ``route.odb`` twice (31,274,336 bytes,
+  2,115 s).
+
+The sign-offs ran from the working checkout, whose ``build`` linked to
+that build folder:
+
+===== =========================================== ===================================================
+Run   What ran                                    Result
+===== =========================================== ===================================================
+S35   ``signoff run signoff/gemm_tile.toml -j 3`` SIGNOFF PASS, 27 checks passed, record 19 of 19:
+      on the rebuilt T10, beside the engine's     setup +0.010443 ns, hold +0.006053 ns, as S34
+      route stage
+S36   ``signoff run signoff/gemm_engine.toml      SIGNOFF FAIL, 26 checks passed, last at 2,738 s; it
+      -j 10 --record`` on R16, with R15's pending wrote the engine's rows of ``runs/signoff.csv``.
+      rows                                        Clocks failed only because nothing failed under
+                                                  R15's clock slew row at TT; slack and electrical
+                                                  open (below)
+S37   ``signoff run signoff/gemm_engine.toml      SIGNOFF OPEN, 28 checks passed, record 19 of 19,
+      -j 12`` on R16, with R16's pending rows and last at 1,553 s; slack and electrical open under
+      S36's record, at 00ce685                    R16's rows, every row over a failing item
+===== =========================================== ===================================================
+
+S36 read setup -87.858 ps at SS (func; u_tile_r3c1/psum_out[50] to
+``u_back.u_accum.g_acc[5].sum[29]``, 463 of 25,329 endpoints, 8.98 ns in
+all), hold -3.846 ps at SS (2 endpoints) and -2.208 ps at FF (4
+endpoints) in both modes, 53 pins over the 320 ps slew limit at SS (32 at
+TT, 27 at FF: 24 vector bus register D pins, 26 bus repeater inputs and
+three buffers), IR drop 1.33% (VDD) and 1.23% (VSS), 280.4 mW, wire
+length 898,837 um, cell area 7,999.0 um2, and no deck violation beyond
+a stock block's in 234 of 1,170 windows. Mutants: 2 of 2 items passed,
+with survivors 1 and 15 noted. The rows of ``signoff/pending`` were then
+set to R16's misses.
+
+After the make, ``make check-repeat REPEAT_RUNS=1`` ran the engine's finish
+stage once more in the same folder, from the build's ``mend.odb`` (Q16):
+PASS, the same ``final.odb`` (186,172,112 bytes, 313 s). The engine's
+route, ECO, closing ECO, fix and mend stages were not run twice.

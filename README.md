@@ -9,53 +9,52 @@ accumulators, the requantizing drain, the APB configuration port and the
 pass-through spine of the vector unit's bus. The engine performs 512 base and
 64 adapter multiply-accumulates per cycle.
 
-![Routed engine gemm_engine, run R15](doc/images/engine_final.png) ![Placed engine gemm_engine, run E11](doc/images/engine_place.png) ![Routed tile gemm_tile, run T05](doc/images/tile_final.png)
+![Routed engine gemm_engine, run R16](doc/images/engine_final.png) ![Placed engine gemm_engine, run E11](doc/images/engine_place.png) ![Routed tile gemm_tile, run T05](doc/images/tile_final.png)
 
-**Status: the tile is signed off, the engine is not, and the engine's
-recorded layout is not the one that the flow now builds.** Each stage is
-meant to write the same database whenever it runs from the same inputs:
-the stages clear the detailed router's pin access when they load a
-database and work it out once, after their last cell change, and no stage
-runs `optimize_mirroring` (`runs/repeat.rst`). `make check-repeat` runs a
-stage twice and fails unless both databases are the same. On this machine,
-at commit 970bd7d, the tile's five layout stages from global placement to
-finish (Q06 to Q10) and the engine's global and detailed placement, clock
-tree and tree repair stages (Q11 to Q14) each wrote the same database once
-more as in a clean build. The engine's later stages have not been run twice, and
-no stage was compared across machines.
+**Status: the tile is signed off; the engine is not, and its sign-off
+stays open on the misses below.** Both levels come from `make` in a clean
+clone of commit 26dd866 (the flow of 970bd7d) with an empty build folder
+(`runs/repeat.rst`, section 6). Each stage is meant to write the same
+database whenever it runs from the same inputs: the stages clear the
+detailed router's pin access when they load a database and work it out
+once, after their last cell change, and no stage runs
+`optimize_mirroring`. `make check-repeat` runs a stage twice and fails
+unless both databases are the same. It passes on the tile's five layout
+stages from global placement to finish (Q06 to Q10, Q15) and on the
+engine's global and detailed placement, clock tree, tree repair and finish
+stages (Q11 to Q14, Q16). The engine's route, ECO, closing ECO, fix and
+mend stages have not been run twice. Two clean builds, on two machines of
+15 cores and 48 GiB, gave the same figures for every stage up to the
+engine's fix stage; only the second went further.
 
-The tile T10 comes from `make` in a clean clone of 970bd7d with an empty
-build folder. Its sign-off S34 (`--record`) reads SIGNOFF PASS with 26
-checks passed: setup +10.4 ps at SS, hold +6.1 ps at FF. The same build
-placed the engine as E18 (-43.7 ps at SS after placement, where R15's
-placement E17 read -4.1 ps), gave it the tree C18 (-66.9 ps, where C17
-read -51.2 ps), and its route, ECO and closing ECO stages gave R16g
-(-273.8 ps), R16e (-146.0 ps, hold -7.1 ps), R16c (-79.1 ps, hold
-0.0 ps, no detailed-route marker) and R16f (-90.6 ps, hold -2.9 ps, no
-marker) in the flow's own estimates. The mend and finish stages, the engine's sign-off and the own checks on it
-had not run when these figures were written. The engine's figures below,
-`runs/signoff.csv`'s engine rows and `signoff/pending` therefore still
-describe R15, which `make -k signoff` built at commit 2978f0a with the
-flow as it was before the pin access and mirroring changes
-(`runs/make-signoff.rst`). A clean build of this commit gives another
-engine; until that engine is signed off and recorded, the engine's
-sign-off in `make signoff` can be expected to fail its `record` check and
-the pending rows that no longer match.
-
-R15 reads setup -71.8 ps at SS (at registers, act_valid to
-status_passes[15]; the outputs meet), +73.7 ps at TT and +131.2 ps at
-FF, and hold -19.8 ps at SS, +8.2 ps at TT and -12.7 ps at FF. Its full
-sign-off S33 (`--record`) ended in SIGNOFF OPEN with 26 checks passed,
-routing, DRC, LVS and IR drop among them; slack (279 register endpoints
-short of setup at SS, 36 short of hold at SS and 9 at FF), clocks (3
-clock pins over the slew limit at TT) and electrical (52 pins over the
-slew limit at SS, most on the vector bus) stay open. The project's own
-checks on R15: abutted nets (A10) and scan shift (K15) pass; flat timing
-against the tile views fails (95.1 ps at SS, F22), the engine clock fails
-insertion and skew at SS (669.3 ps against 595 ps and 108.5 ps against
-100 ps, F23) and passes both at TT and FF, and the floorplan check fails
-two items on the placement E17 (L03). Every miss is a row of
+The tile T10 signs off (S35, as S34: SIGNOFF PASS with 27 checks passed,
+setup +10.4 ps at SS, hold +6.1 ps at FF). The engine R16 reads setup
+-87.9 ps at SS (at registers, from the tile array's partial sums into the
+accumulators; the outputs meet), +69.7 ps at TT and +132.3 ps at FF, and
+hold -3.8 ps at SS, +7.4 ps at TT and -2.2 ps at FF. Its sign-off S36
+(`--record`) wrote the engine's rows of `runs/signoff.csv`; S37, with
+R16's pending rows, read SIGNOFF OPEN with 28 checks passed and record
+19 of 19. Routing, DRC, LVS, IR drop and
+the clock checks pass; slack (463 register endpoints short of setup at SS,
+2 short of hold at SS and 4 at FF) and electrical (53 pins over the slew
+limit at SS, on the vector bus) stay open. The project's own checks on
+R16: four-state reset, abutted nets (A11) and scan shift (K16) pass; flat
+timing against the tile views fails (120.4 ps apart at SS, F24); the
+engine clock fails insertion and skew at SS (682.7 ps against 595 ps and
+108.0 ps against 100 ps, F25) and passes both at TT and FF; the floorplan
+check fails two items on the placement E18 (L04). Every miss is a row of
 `signoff/pending`, keyed by its check and item where sign-off names one.
+
+R16 is worse than the engine R15 that it replaces (commit 2978f0a,
+`runs/make-signoff.rst`) in setup at SS (-87.9 ps against -71.8 ps), in
+flat timing (120.4 ps apart against 95.1 ps), in engine insertion at SS
+(682.7 ps against 669.3 ps) and in slew (53 pins over the limit against
+52). It is better in hold (-3.8 ps against -19.8 ps at SS, -2.2 ps against
+-12.7 ps at FF), in clock pin slew at TT (within the limit, where R15 had
+3 pins at up to 74.6 ps) and in skew at SS (108.0 ps against 108.5 ps).
+Setup already reads worse after placement (E18 -43.7 ps against E17
+-4.1 ps); leaving out `optimize_mirroring` accounts for 5.8 ps of that
+(N09), and the rest has not been traced.
 
 The engine's flow runs these stages, each saving its database under
 `build/gemm_engine`: synthesis, floorplan, power grid, global and detailed
@@ -79,7 +78,7 @@ keep the other nets' guides and lay every wire again.
 Engine timing rests on the kit's typical-only SRAM Liberty views, derated
 by 10%, so the engine figures are estimates. Runs are listed in
 `runs/index.rst`, with records beside it. The earlier engine layouts (R03
-to R14) are described in their records only; R03 to R12d were built in
+to R15) are described in their records only; R03 to R12d were built in
 steps, partly from scripts that were changed after they ran.
 
 The RTL is frozen at commit a7cbe71, with one later change at commit
@@ -94,18 +93,18 @@ measured figure and the run that gave it.
 
 | Target | Specification | gemm_tile | gemm_engine |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833.3 ps, setup slack >= 0 | +10.4 ps (T10, S34) | -71.8 ps at SS (at registers; the outputs meet), +73.7 ps at TT, +131.2 ps at FF (R15, S32) |
-| Hold | slack >= 0 with 8 ps uncertainty | +6.1 ps at FF (T10, S34) | -12.7 ps at FF, +8.2 ps at TT, -19.8 ps at SS (R15, S32) |
-| Throughput | >= 0.99 token rows per cycle | 1.0 in its bench (S34) | 1.0 (engine bench, S32) |
-| Clock insertion | <= 350 ps tile, <= 595 ps engine | 178.7 to 196.8 ps at SS (T10); 212.8 ps at SS inside the engine R15 (F23) | 488.0 to 669.3 ps at SS, over the limit; 377.2 to 509.0 ps at TT, 316.2 to 428.3 ps at FF on R15 (F23) |
-| Clock skew | <= 80 ps tile, <= 100 ps engine | 18.1 ps at SS (T10); 16.4 ps at SS inside the engine R15 (F23) | 108.5 ps at SS, over the limit; 76.6 ps at TT, 66.7 ps at FF on R15 (F23) |
-| Static IR drop | 1.0% tile, 2.0% engine | 0.15% (S34) | 1.33%, 280.2 mW (R15, S32) |
-| SLVT share | <= 28% of cells | 12.9% (T10) | 16.6% (R15) |
-| Outline | tile near square at 60%, engine rectangle with channels <= 10 um | 63.9 x 69.1 um, 62.5% placed (T02), 69.4% routed (T10) | 297.2 x 384.8 um, spine 8.64 um (E17), 75.8% (R15) |
-| Tile Liberty against flat timing | within 10 ps at SS, TT, FF | up to 95.1 ps (SS), 76.1 ps (TT) and 59.2 ps (FF) apart on the engine R15 (F22) | up to 95.1 ps (SS), 76.1 ps (TT) and 59.2 ps (FF) apart on the engine R15 (F22) |
-| Layers | tile M1-M6, engine M1-M7, M8-M9 power | routing check passes (S34) | routing check passes (R15, S32) |
-| DRC and LVS | no error beyond a stock block's | 0 and pass (S34) | no detailed-route violation; routing and LVS pass, no deck violation beyond a stock block's in 234 of 1,170 windows (R15, S32) |
-| Cells | about 27,000 per tile, 18,000 at the top | 17,161 synthesized (T10, as T02) | 34,709 synthesized (E17), 58,949 in the final layout without taps and fill (R15) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833.3 ps, setup slack >= 0 | +10.4 ps (T10, S35) | -87.9 ps at SS (at registers; the outputs meet), +69.7 ps at TT, +132.3 ps at FF (R16, S36) |
+| Hold | slack >= 0 with 8 ps uncertainty | +6.1 ps at FF (T10, S35) | -2.2 ps at FF, +7.4 ps at TT, -3.8 ps at SS (R16, S36) |
+| Throughput | >= 0.99 token rows per cycle | 1.0 in its bench (S35) | 1.0 (engine bench, S36) |
+| Clock insertion | <= 350 ps tile, <= 595 ps engine | 178.7 to 196.8 ps at SS (T10); 161.7 to 212.8 ps at SS inside the engine R16 (F25) | 496.1 to 682.7 ps at SS, over the limit; 393.1 to 522.6 ps at TT, 334.3 to 438.7 ps at FF on R16 (F25) |
+| Clock skew | <= 80 ps tile, <= 100 ps engine | 18.1 ps at SS (T10); 17.0 ps at SS inside the engine R16 (F25) | 108.0 ps at SS, over the limit; 71.8 ps at TT, 56.1 ps at FF on R16 (F25) |
+| Static IR drop | 1.0% tile, 2.0% engine | 0.15% (S35) | 1.33%, 280.4 mW (R16, S36) |
+| SLVT share | <= 28% of cells | 12.9% (T10) | 16.6% (R16) |
+| Outline | tile near square at 60%, engine rectangle with channels <= 10 um | 63.9 x 69.1 um, 62.5% placed (T02), 69.4% routed (T10) | 297.2 x 384.8 um, spine 8.64 um (E17, E18), 75.8% (R16) |
+| Tile Liberty against flat timing | within 10 ps at SS, TT, FF | up to 120.4 ps (SS), 100.2 ps (TT) and 77.2 ps (FF) apart on the engine R16 (F24) | up to 120.4 ps (SS), 100.2 ps (TT) and 77.2 ps (FF) apart on the engine R16 (F24) |
+| Layers | tile M1-M6, engine M1-M7, M8-M9 power | routing check passes (S35) | routing check passes (R16, S36) |
+| DRC and LVS | no error beyond a stock block's | 0 and pass (S35) | no detailed-route violation after the mend stage; routing and LVS pass, no deck violation beyond a stock block's in 234 of 1,170 windows (R16, S36) |
+| Cells | about 27,000 per tile, 18,000 at the top | 17,161 synthesized (T10, as T02) | 34,709 synthesized (E18), 58,511 in the final layout without taps and fill (R16) |
 
 The tile synthesizes to fewer cells than planned at the largest accepted
 `COLS` of 8, because the kit's XOR and majority cells are large. Its area of
@@ -121,13 +120,13 @@ bad case under `tests/cases/` on which it was seen to fail.
 
 | Check | Script | State |
 |---|---|---|
-| Four-state reset simulation (Icarus): no control output unknown after reset | `scripts/reset_x.sh` | passes on 2978f0a (in `make -k signoff`, `runs/make-signoff.rst`); fails as it must on `tests/cases/reset_x_bad.patch` |
-| Floorplan, pins, twins, channels, macro orientation, layers, scan chains | `scripts/check_floorplan.tcl` | passes on the tile (T02, and T09); on the engine's placement E17 (L03) it fails spine_crossings (1,206 connections against 4 x 173 tile signals and 513 bus wires, the test_mode port's buffer tree in the spine) and scan_chains (chains of 475 to 491 flops against an equal share of 490); fails as it must on `tests/cases/check_floorplan_bad.tcl` |
-| Scan shift simulation through every chain, lockup latches included | `scripts/scan_shift.sh` | passes on the routed tile (4 chains) and the routed engine R15 (16 chains, K15); fails as it must on `tests/cases/scan_shift_bad.tcl` and on `tests/cases/scan_shift_lockup_bad.tcl` (K06) |
-| Every signal net wired, the nets between abutted tile pins included | `scripts/abutted_nets.tcl` | passes on R15: no unwired signal net, 5,572 wired abutted tile pin pairs (A10); fails as it must on `tests/cases/abutted_nets_bad.tcl` (A04) |
-| Flat timing of the assembled array against the tile's Liberty | `scripts/flat_timing.sh` | fails: the views lie up to 95.1 ps from flat timing on the routed engine R15 (F22), where flat timing reads setup -85.8 ps and hold -19.8 ps at SS; fails as it must on `tests/cases/flat_timing_bad.awk` |
-| A stage run twice from the same inputs writes the same database | `scripts/repeat_stage.sh` (`make check-repeat`) | passes on the tile's global placement, detailed placement, tree, route and finish stages and the engine's global placement, detailed placement, clock tree and tree repair stages at 970bd7d, each run once more and compared with the clean build's database (Q06 to Q14); failed on the tile's route stage before commit 537dbda (Q01) and on its tree stage before 970bd7d (Q04); the engine's later stages not yet run; fails as it must on `tests/cases/repeat_bad.tcl` (Q03) |
-| Clock insertion and skew of both levels | `scripts/clock_report.tcl` through `scripts/flat_timing.sh` | the tile inside the engine passes (212.8 ps and 16.4 ps at SS); on R15 (F23) the engine fails insertion and skew at SS (669.3 ps over 595 ps, 108.5 ps over 100 ps) and passes both at TT and FF (skew 76.6 and 66.7 ps); fails as it must on `tests/cases/clock_report_bad.awk` |
+| Four-state reset simulation (Icarus): no control output unknown after reset | `scripts/reset_x.sh` | passes at 26dd866 (in the clean build of R16, `runs/repeat.rst`); fails as it must on `tests/cases/reset_x_bad.patch` |
+| Floorplan, pins, twins, channels, macro orientation, layers, scan chains | `scripts/check_floorplan.tcl` | passes on the tile (T02, T09 and T10); on the engine's placement E18 (L04) it fails spine_crossings (1,206 connections against 4 x 173 tile signals and 513 bus wires; on an earlier placement, L01, the test_mode port's buffer tree lay in the spine, and the cause was not examined on E18) and scan_chains (chains of 475 to 491 flops against an equal share of 490; cause not examined); fails as it must on `tests/cases/check_floorplan_bad.tcl` |
+| Scan shift simulation through every chain, lockup latches included | `scripts/scan_shift.sh` | passes on the routed tile (4 chains) and the routed engine R16 (16 chains, K16); fails as it must on `tests/cases/scan_shift_bad.tcl` and on `tests/cases/scan_shift_lockup_bad.tcl` (K06) |
+| Every signal net wired, the nets between abutted tile pins included | `scripts/abutted_nets.tcl` | passes on R16: no unwired signal net, 5,572 wired abutted tile pin pairs (A11); fails as it must on `tests/cases/abutted_nets_bad.tcl` (A04) |
+| Flat timing of the assembled array against the tile's Liberty | `scripts/flat_timing.sh` | fails: the views lie up to 120.4 ps from flat timing on the routed engine R16 (F24), where flat timing reads setup -103.9 ps and hold -3.8 ps at SS; fails as it must on `tests/cases/flat_timing_bad.awk` |
+| A stage run twice from the same inputs writes the same database | `scripts/repeat_stage.sh` (`make check-repeat`) | passes on the tile's global placement, detailed placement, tree, route and finish stages and the engine's global placement, detailed placement, clock tree, tree repair and finish stages, each run once more and compared with a clean build's database (Q06 to Q14 at 970bd7d, Q16 at 26dd866), and on the tile's route stage run twice in the clean build of R16 (Q15); failed on the tile's route stage before commit 537dbda (Q01) and on its tree stage before 970bd7d (Q04); the engine's route, ECO, closing ECO, fix and mend stages not run twice; fails as it must on `tests/cases/repeat_bad.tcl` (Q03) |
+| Clock insertion and skew of both levels | `scripts/clock_report.tcl` through `scripts/flat_timing.sh` | the tile inside the engine passes (212.8 ps and 17.0 ps at SS); on R16 (F25) the engine fails insertion and skew at SS (682.7 ps over 595 ps, 108.0 ps over 100 ps) and passes both at TT and FF (skew 71.8 and 56.1 ps); fails as it must on `tests/cases/clock_report_bad.awk` |
 
 ## Repository
 
