@@ -459,4 +459,6 @@ S37    gemm_engine  full sign-off of R16 with R16's pending rows:        repeat.
                     SIGNOFF OPEN, 28 checks pass; slack, electrical open
 Q16    check_repeat engine finish stage at 26dd866 against the build:    repeat.rst
                     passes
+Q17    check_repeat engine mend stage at 26dd866 against the build:      repeat.rst
+                    passes
 ====== ============ ==================================================== ===========================

@@ -326,7 +326,13 @@ a stock block's in 234 of 1,170 windows. Mutants: 2 of 2 items passed,
 with survivors 1 and 15 noted. The rows of ``signoff/pending`` were then
 set to R16's misses.
 
-After the make, ``make check-repeat REPEAT_RUNS=1`` ran the engine's finish
-stage once more in the same folder, from the build's ``mend.odb`` (Q16):
-PASS, the same ``final.odb`` (186,172,112 bytes, 313 s). The engine's
-route, ECO, closing ECO, fix and mend stages were not run twice.
+After the make, ``make check-repeat REPEAT_RUNS=1`` ran two of the engine's
+stages once more in the same folder, each from the build's own inputs:
+
+- Q16, the finish stage from ``mend.odb``: PASS, the same ``final.odb``
+  (186,172,112 bytes, 313 s);
+- Q17, the mend stage from ``fix.odb`` and ``fix_drc.rpt``, beside sign-off
+  S37 and a CI run: PASS, the same ``mend.odb`` (162,692,219 bytes,
+  1,067 s).
+
+The engine's route, ECO, closing ECO and fix stages were not run twice.

@@ -21,9 +21,9 @@ once, after their last cell change, and no stage runs
 `optimize_mirroring`. `make check-repeat` runs a stage twice and fails
 unless both databases are the same. It passes on the tile's five layout
 stages from global placement to finish (Q06 to Q10, Q15) and on the
-engine's global and detailed placement, clock tree, tree repair and finish
-stages (Q11 to Q14, Q16). The engine's route, ECO, closing ECO, fix and
-mend stages have not been run twice. Two clean builds, on two machines of
+engine's global and detailed placement, clock tree, tree repair, mend and
+finish stages (Q11 to Q14, Q16, Q17). The engine's route, ECO, closing ECO
+and fix stages have not been run twice. Two clean builds, on two machines of
 15 cores and 48 GiB, gave the same figures for every stage up to the
 engine's fix stage; only the second went further.
 
@@ -125,7 +125,7 @@ bad case under `tests/cases/` on which it was seen to fail.
 | Scan shift simulation through every chain, lockup latches included | `scripts/scan_shift.sh` | passes on the routed tile (4 chains) and the routed engine R16 (16 chains, K16); fails as it must on `tests/cases/scan_shift_bad.tcl` and on `tests/cases/scan_shift_lockup_bad.tcl` (K06) |
 | Every signal net wired, the nets between abutted tile pins included | `scripts/abutted_nets.tcl` | passes on R16: no unwired signal net, 5,572 wired abutted tile pin pairs (A11); fails as it must on `tests/cases/abutted_nets_bad.tcl` (A04) |
 | Flat timing of the assembled array against the tile's Liberty | `scripts/flat_timing.sh` | fails: the views lie up to 120.4 ps from flat timing on the routed engine R16 (F24), where flat timing reads setup -103.9 ps and hold -3.8 ps at SS; fails as it must on `tests/cases/flat_timing_bad.awk` |
-| A stage run twice from the same inputs writes the same database | `scripts/repeat_stage.sh` (`make check-repeat`) | passes on the tile's global placement, detailed placement, tree, route and finish stages and the engine's global placement, detailed placement, clock tree, tree repair and finish stages, each run once more and compared with a clean build's database (Q06 to Q14 at 970bd7d, Q16 at 26dd866), and on the tile's route stage run twice in the clean build of R16 (Q15); failed on the tile's route stage before commit 537dbda (Q01) and on its tree stage before 970bd7d (Q04); the engine's route, ECO, closing ECO, fix and mend stages not run twice; fails as it must on `tests/cases/repeat_bad.tcl` (Q03) |
+| A stage run twice from the same inputs writes the same database | `scripts/repeat_stage.sh` (`make check-repeat`) | passes on the tile's global placement, detailed placement, tree, route and finish stages and the engine's global placement, detailed placement, clock tree, tree repair, mend and finish stages, each run once more and compared with a clean build's database (Q06 to Q14 at 970bd7d, Q16 and Q17 at 26dd866), and on the tile's route stage run twice in the clean build of R16 (Q15); failed on the tile's route stage before commit 537dbda (Q01) and on its tree stage before 970bd7d (Q04); the engine's route, ECO, closing ECO and fix stages not run twice; fails as it must on `tests/cases/repeat_bad.tcl` (Q03) |
 | Clock insertion and skew of both levels | `scripts/clock_report.tcl` through `scripts/flat_timing.sh` | the tile inside the engine passes (212.8 ps and 17.0 ps at SS); on R16 (F25) the engine fails insertion and skew at SS (682.7 ps over 595 ps, 108.0 ps over 100 ps) and passes both at TT and FF (skew 71.8 and 56.1 ps); fails as it must on `tests/cases/clock_report_bad.awk` |
 
 ## Repository
